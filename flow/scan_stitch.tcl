@@ -116,7 +116,8 @@ proc own_output_net {bterm} {
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %-7s %-7s %-40s %s" chain flops inverts first_flop last_flop]
-set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set latch_master  [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
 for {set index 0} {$index < $chains} {incr index} {
   set chain [expr {$first_chain + $index}]
@@ -154,7 +155,16 @@ for {set index 0} {$index < $chains} {incr index} {
   $latch setPlacementStatus PLACED
   [$latch findITerm D] connect $previous
   [$latch findITerm CLK] connect [[$block findBTerm core_clk] getNet]
-  [$latch findITerm Q] connect [own_output_net $port]
+
+  # The port takes a buffer of its own, since the flow buffers its ports
+  # before the chains exist
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set latch_net [odb::dbNet_create $block "scan_lockup_q_$chain"]
+  [$latch findITerm Q] connect $latch_net
+  [$buffer findITerm A] connect $latch_net
+  [$buffer findITerm Y] connect [own_output_net $port]
 
   puts $report [format "%-6d %-7d %-7s %-40s %s" $chain [llength $order] \
     [expr {[llength $order] % 2 ? "yes" : "no"}] \

@@ -15,11 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # -----------------------------------------------------------------------------
 
-# M6 straps are the block's supply pins, which the top joins from M7
+# M6 straps are the block's supply pins, which the top joins from M7. M5
+# straps stand every 2.16 um, since at 4.32 um the thin M2 rails between them
+# dropped 0.75% in the lookup channels, against the pipe's share of 0.4%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -29,8 +31,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Table macros
 # -----------------------------------------------------------------------------
 
-# The macros' M4 rails are joined by M5 straps at twice the core density,
-# since each 256x128 way draws 2.4 mW through its own footprint
+# The macros' M4 rails are joined by M5 straps at the core's density, since
+# each 256x128 way draws 2.4 mW through its own footprint
 define_pdn_grid -name tables -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeram7_64x256} -halo {2 2 2 2}
 add_pdn_stripe -grid tables -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54

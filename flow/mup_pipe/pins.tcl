@@ -93,8 +93,11 @@ set test [ports_like {scan_en scan_mode scan_in* scan_out* mbist_*}]
 set_io_pin_constraint -group -order -pin_names $test -region right:4-58
 
 # Right-edge pins use M6, which also crosses a second lane's table block above
-# the macros' M1 to M4 obstruction
-place_pins -hor_layers M6 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+# the macros' M1 to M4 obstruction. South and north pins use M3 alone: in the
+# top's mirrored copies an M3 pin stays on an M3 track, since the pipe's width
+# is an odd number of half M3 pitches, but an M5 pin falls between tracks and
+# has no access point.
+place_pins -hor_layers M6 -ver_layers M3 -min_distance 2 -min_distance_in_tracks
 
 # Fixed, so that later pin placement leaves them
 foreach bterm [[ord::get_db_block] getBTerms] {
