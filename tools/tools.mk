@@ -6,6 +6,10 @@
 SIM          ?= poppy sim
 SIM_COMPILED ?= poppy verilate
 
+# Gate-level runs: timing checks and specify paths off, since the netlists
+# run without delays, and four threads
+GATE_SIM_FLAGS ?= +nospecify --threads 4
+
 # Synthesis, place and route, equivalence
 SYNTH        ?= gatesyn
 PNR          ?= laypnr
