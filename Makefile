@@ -11,6 +11,8 @@ include tests/unit/unit.mk
 -include tb/bench.mk
 -include model/model.mk
 -include flow/flow.mk
+-include tests/gate/gate.mk
+-include flow/checks.mk
 
 LEVELS := mup_pipe mup_engine
 
@@ -35,7 +37,7 @@ test:
 # Sign-off checks that need no routed layout
 # -----------------------------------------------------------------------------
 
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
 signoff-lock:
 	$(SIGNOFF) lock
@@ -74,14 +76,21 @@ check-docs:
 # Flow slack
 # -----------------------------------------------------------------------------
 
-# Timing of the saved clock-tree stage in every mode, then the slack check
+# Timing of the final stage in every mode at both corners, then the slack
+# check
+SLACK_STAGE ?= 6_final
+
 .PHONY: check-slack
 check-slack:
 	@for mode in func capture mbist shift; do \
-	  $(MAKE) --no-print-directory report-pipe PIPE_STAGE=4_cts REPORT_MODE=$$mode > /dev/null || exit 1; \
-	  $(MAKE) --no-print-directory report-engine ENGINE_STAGE=4_cts REPORT_MODE=$$mode > /dev/null || exit 1; \
+	  for corner in slow fast; do \
+	    $(MAKE) --no-print-directory report-pipe PIPE_STAGE=$(SLACK_STAGE) REPORT_MODE=$$mode \
+	      REPORT_CORNER=$$corner > /dev/null || exit 1; \
+	    $(MAKE) --no-print-directory report-engine ENGINE_STAGE=$(SLACK_STAGE) REPORT_MODE=$$mode \
+	      REPORT_CORNER=$$corner > /dev/null || exit 1; \
+	  done; \
 	done
-	python3 tests/check_slack.py 4_cts
+	python3 tests/check_slack.py $(SLACK_STAGE)
 
 # -----------------------------------------------------------------------------
 # README pictures

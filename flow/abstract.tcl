@@ -25,8 +25,12 @@ read_db $::env(STAGE_DB)
 set ::env(SIGNOFF_MODE) flow
 set ::clock_tree_built [regexp {^[4-6]_} [file tail $::env(STAGE_DB)]]
 read_sdc $::env(PROJECT_ROOT)/constraints/mup_pipe.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(STAGE_SPEF)]} {
+  read_spef $::env(STAGE_SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -5,6 +5,7 @@
 PROJECT_ROOT := $(CURDIR)
 export FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES   ?= 4
+ASAP7_LIBS    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -100,6 +101,57 @@ cts-engine: $(mup_engine_WORK)/handoff.stamp
 	$(mup_engine_FLOW) cts > $(ENGINE_DIR)/cts.log 2>&1 || (tail -30 $(ENGINE_DIR)/cts.log; exit 1)
 
 # -----------------------------------------------------------------------------
+# Routing and final stage
+# -----------------------------------------------------------------------------
+
+# Detailed routing runs on its own thread count, fixed so that a run repeats
+# exactly. The final stage fills, extracts and streams the GDS; the hand-off
+# copies under build/LEVEL/ are what sign-off and the top read.
+ROUTE_CORES ?= 8
+
+.PHONY: route route-pipe route-engine final final-pipe final-engine
+route: route-pipe route-engine
+final: final-pipe final-engine
+route-pipe: $(mup_pipe_WORK)/handoff.stamp
+	$(mup_pipe_FLOW) NUM_CORES=$(ROUTE_CORES) route > $(PIPE_DIR)/route.log 2>&1 || (tail -30 $(PIPE_DIR)/route.log; exit 1)
+route-engine: $(mup_engine_WORK)/handoff.stamp
+	$(mup_engine_FLOW) NUM_CORES=$(ROUTE_CORES) route > $(ENGINE_DIR)/route.log 2>&1 || (tail -30 $(ENGINE_DIR)/route.log; exit 1)
+
+# The ECO stage repairs the routed database with the first final stage's
+# extraction and routes the changed nets again; the final stage then runs
+# once more on its result.
+HANDOFF_FILES = def gds v spef sdc
+PIPE_MACRO_LIBS   = "$(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram7_64x256.lib" \
+                    "$(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram7_64x256.lib"
+ENGINE_MACRO_LIBS = "$(ASAP7_LIBS)/fakeram7_2048x39.lib $(PIPE_DIR)/mup_pipe_slow.lib" \
+                    "$(ASAP7_LIBS)/fakeram7_2048x39.lib $(PIPE_DIR)/mup_pipe_fast.lib"
+ECO_FILL_CELLS    = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                    $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+define level_final
+$$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_3_fillcell.odb
+	$$($(1)_FLOW) NUM_CORES=$(ROUTE_CORES) finish > build/$(1)/finish.log 2>&1 || (tail -30 build/$(1)/finish.log; exit 1)
+	ROUTED_DB=$$< OUT_DB=$$@ SPEF=$$($(1)_RESULTS)/6_final.spef LEVEL_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc \
+	MACRO_LIBS='$(3)' FILL_CELLS="$(ECO_FILL_CELLS)" REPORTS=$$(subst results,reports,$$($(1)_RESULTS)) \
+	FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl \
+	  > build/$(1)/eco.log 2>&1 || (tail -30 build/$(1)/eco.log; exit 1)
+	grep '^eco:' build/$(1)/eco.log
+	cp $$@ $$($(1)_RESULTS)/5_route.odb
+
+final-$(2): route-$(2) $$($(1)_RESULTS)/5_4_eco.odb
+	$$($(1)_FLOW) NUM_CORES=$(ROUTE_CORES) finish > build/$(1)/finish.log 2>&1 || (tail -30 build/$(1)/finish.log; exit 1)
+	for kind in $(HANDOFF_FILES); do cp $$($(1)_RESULTS)/6_final.$$$$kind build/$(1)/final.$$$$kind || exit 1; done
+endef
+$(eval $(call level_final,mup_pipe,pipe,$(PIPE_MACRO_LIBS)))
+$(eval $(call level_final,mup_engine,engine,$(ENGINE_MACRO_LIBS)))
+
+# Supply bumps for the engine's drop analysis, from the final strap positions.
+# The output is committed, since sign-off reads it from the checkout.
+.PHONY: bump-sources
+bump-sources:
+	python3 flow/bump_sources.py $(ENGINE_DIR)/final.def signoff/mup_engine_bumps.toml
+
+# -----------------------------------------------------------------------------
 # Pipe abstract
 # -----------------------------------------------------------------------------
 
@@ -107,7 +159,8 @@ cts-engine: $(mup_engine_WORK)/handoff.stamp
 # constraints without drivers, so that no driver delay enters the arcs. The
 # top takes the views that exist: a new pipe netlist reaches the top only
 # through make abstract-pipe, which writes them from the saved stage.
-PIPE_STAGE ?= 4_cts
+PIPE_STAGE ?= 6_final
+PIPE_SPEF   = $(if $(filter 6_final,$(PIPE_STAGE)),STAGE_SPEF=$(mup_pipe_RESULTS)/6_final.spef)
 PIPE_VIEWS  = $(PIPE_DIR)/mup_pipe.lef $(foreach corner,slow typical fast,$(PIPE_DIR)/mup_pipe_$(corner).lib)
 $(PIPE_VIEWS):
 	$(MAKE) --no-print-directory abstract-pipe
@@ -115,7 +168,7 @@ $(PIPE_VIEWS):
 .PHONY: abstract-pipe
 abstract-pipe: $(mup_pipe_RESULTS)/$(PIPE_STAGE).odb
 	for corner in slow typical fast; do \
-	  PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DB=$< VIEW_DIR=$(PIPE_DIR) VIEW_CORNER=$$corner \
+	  PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DB=$< $(PIPE_SPEF) VIEW_DIR=$(PIPE_DIR) VIEW_CORNER=$$corner \
 	  SDC_NO_DRIVERS=1 FLOW_HOME=$(FLOW_HOME) \
 	  $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) flow/abstract.tcl \
 	    > $(PIPE_DIR)/abstract_$$corner.log 2>&1 || exit 1; \
@@ -125,24 +178,28 @@ abstract-pipe: $(mup_pipe_RESULTS)/$(PIPE_STAGE).odb
 # Timing of a saved stage
 # -----------------------------------------------------------------------------
 
-# Worst slack and the twenty worst paths at SS in one mode (func by default)
-ASAP7_LIBS   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-REPORT_MODE ?= func
-ENGINE_STAGE ?= 3_place
+# Worst slack and the twenty worst paths in one mode (func by default) at one
+# corner (slow by default); a routed stage is read with its extraction
+REPORT_MODE   ?= func
+REPORT_CORNER ?= slow
+ENGINE_STAGE  ?= 6_final
+ENGINE_SPEF    = $(if $(filter 6_final,$(ENGINE_STAGE)),STAGE_SPEF=$(mup_engine_RESULTS)/6_final.spef)
 
 .PHONY: report-pipe report-engine
 report-pipe:
-	STAGE_DB=$(mup_pipe_RESULTS)/$(PIPE_STAGE).odb LEVEL_SDC=constraints/mup_pipe.sdc \
-	REPORT_FILE=$(PIPE_DIR)/timing_$(PIPE_STAGE)_$(REPORT_MODE).txt SIGNOFF_MODE=$(REPORT_MODE) \
+	STAGE_DB=$(mup_pipe_RESULTS)/$(PIPE_STAGE).odb $(PIPE_SPEF) LEVEL_SDC=constraints/mup_pipe.sdc \
+	REPORT_FILE=$(PIPE_DIR)/timing_$(PIPE_STAGE)_$(REPORT_MODE)_$(REPORT_CORNER).txt \
+	SIGNOFF_MODE=$(REPORT_MODE) REPORT_CORNER=$(REPORT_CORNER) \
 	EXTRA_LIBS="$(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram7_64x256.lib" \
 	  $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) flow/report_timing.tcl > $(PIPE_DIR)/report_timing.log 2>&1
-	@head -25 $(PIPE_DIR)/timing_$(PIPE_STAGE)_$(REPORT_MODE).txt
+	@head -25 $(PIPE_DIR)/timing_$(PIPE_STAGE)_$(REPORT_MODE)_$(REPORT_CORNER).txt
 report-engine:
-	STAGE_DB=$(mup_engine_RESULTS)/$(ENGINE_STAGE).odb LEVEL_SDC=constraints/mup_engine.sdc \
-	REPORT_FILE=$(ENGINE_DIR)/timing_$(ENGINE_STAGE)_$(REPORT_MODE).txt SIGNOFF_MODE=$(REPORT_MODE) \
-	EXTRA_LIBS="$(ASAP7_LIBS)/fakeram7_2048x39.lib $(PIPE_DIR)/mup_pipe_slow.lib" \
+	STAGE_DB=$(mup_engine_RESULTS)/$(ENGINE_STAGE).odb $(ENGINE_SPEF) LEVEL_SDC=constraints/mup_engine.sdc \
+	REPORT_FILE=$(ENGINE_DIR)/timing_$(ENGINE_STAGE)_$(REPORT_MODE)_$(REPORT_CORNER).txt \
+	SIGNOFF_MODE=$(REPORT_MODE) REPORT_CORNER=$(REPORT_CORNER) \
+	EXTRA_LIBS="$(ASAP7_LIBS)/fakeram7_2048x39.lib $(PIPE_DIR)/mup_pipe_$(REPORT_CORNER).lib" \
 	  $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) flow/report_timing.tcl > $(ENGINE_DIR)/report_timing.log 2>&1
-	@head -25 $(ENGINE_DIR)/timing_$(ENGINE_STAGE)_$(REPORT_MODE).txt
+	@head -25 $(ENGINE_DIR)/timing_$(ENGINE_STAGE)_$(REPORT_MODE)_$(REPORT_CORNER).txt
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan checks
@@ -157,6 +214,17 @@ check-floorplan-engine:
 	PLACED_DEF=$(mup_engine_RESULTS)/3_place.def LEVEL_CONFIG=flow/mup_engine/config.mk \
 	EXTRA_LEF=$(PIPE_DIR)/mup_pipe.lef \
 	  $(VIEWER) -exit -no_init flow/check_floorplan.tcl
+
+# Routed layouts: macros, placement, supplies, wiring and router markers
+.PHONY: check-routed check-routed-pipe check-routed-engine
+check-routed: check-routed-pipe check-routed-engine
+check-routed-pipe:
+	FINAL_DEF=$(PIPE_DIR)/final.def DRC_REPORT=$(subst results,reports,$(mup_pipe_RESULTS))/5_route_drc.rpt \
+	  $(VIEWER) -exit -no_init flow/check_routed.tcl
+check-routed-engine:
+	FINAL_DEF=$(ENGINE_DIR)/final.def DRC_REPORT=$(subst results,reports,$(mup_engine_RESULTS))/5_route_drc.rpt \
+	EXTRA_LEF=$(PIPE_DIR)/mup_pipe.lef \
+	  $(VIEWER) -exit -no_init flow/check_routed.tcl
 
 # -----------------------------------------------------------------------------
 # Pictures

@@ -1,17 +1,20 @@
 # =============================================================================
-# report_timing.tcl     Slack of a saved stage at the SS corner
+# report_timing.tcl     Slack of a saved stage at one corner
 # =============================================================================
 
-# Environment: STAGE_DB, LEVEL_SDC, REPORT_FILE, SIGNOFF_MODE, and
-# EXTRA_LIBS for the views of hardened blocks and macros.
+# Environment: STAGE_DB, LEVEL_SDC, REPORT_FILE, SIGNOFF_MODE, REPORT_CORNER
+# (slow or fast), EXTRA_LIBS for the views of hardened blocks and macros,
+# and STAGE_SPEF for a routed stage.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
+set corner   $::env(REPORT_CORNER)
+set flavour  [dict get {slow SS fast FF} $corner]
 
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]] 0]
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${flavour}_nldm_2*.lib.gz]] 0]
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${flavour}_nldm_220123.lib
 }
 foreach lib $::env(EXTRA_LIBS) {
   read_liberty $lib
@@ -20,11 +23,16 @@ read_db $::env(STAGE_DB)
 
 set ::clock_tree_built [regexp {^[4-6]_} [file tail $::env(STAGE_DB)]]
 read_sdc $::env(LEVEL_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
-
+if {[info exists ::env(STAGE_SPEF)]} {
+  read_spef $::env(STAGE_SPEF)
+  set parasitics "extracted parasitics"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 set report [open $::env(REPORT_FILE) w]
-puts $report "stage [file tail $::env(STAGE_DB)], mode $::env(SIGNOFF_MODE), SS corner, placement parasitics"
+puts $report "stage [file tail $::env(STAGE_DB)], mode $::env(SIGNOFF_MODE), $flavour corner, $parasitics"
 puts $report "worst setup slack [format %.1f [sta::worst_slack -max]] ps"
 puts $report "total negative slack [format %.0f [sta::total_negative_slack -max]] ps"
 puts $report "worst hold slack [format %.1f [sta::worst_slack -min]] ps"

@@ -15,15 +15,17 @@ steps=(
   unit
   signoff-function
   synth-pipe
-  place-pipe
+  final-pipe
   abstract-pipe
   synth-engine
-  place-engine
-  cts-engine
+  final-engine
   check-slack
   signoff-early
   check-floorplan
+  check-routed
   equiv
+  gate
+  gate-negative
 )
 
 passed=0

@@ -1,0 +1,82 @@
+# =============================================================================
+# eco.tcl               Timing repair on the routed database
+# =============================================================================
+
+# Environment: ROUTED_DB, OUT_DB, SPEF (the final extraction of that routing),
+# LEVEL_SDC, MACRO_LIBS (a "slow fast" pair of lists of the macros' and
+# blocks' views), FILL_CELLS and REPORTS.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+
+# -----------------------------------------------------------------------------
+# Libraries, database, constraints, parasitics
+# -----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach corner {slow fast} flavour {SS FF} macro_libs $::env(MACRO_LIBS) {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${flavour}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${flavour}_nldm_220123.lib
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ROUTED_DB)
+
+set ::env(SIGNOFF_MODE) flow
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+
+set block [ord::get_db_block]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Each cell's master and place before the repair, to find the nets to reroute
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {![info exists before($name)] || $before($name) ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to reroute"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(OUT_DB)
