@@ -9,8 +9,8 @@ The plan was reviewed against the requirements by readers who had no part in
 it, and then reviewed again for hazards in its lane pipeline and tables. Each
 finding below was shown with a failing case and has a fix in Tumen-MUP Engine
 Specification. Rows R1 to R13 and M1 to M4 come from the first review, S1 to
-S5 from the second, and F1 from the first synthesis of the pipe, which set one
-lane per pipe. Counts in the older rows are restated for one lane where the
+S5 from the second, F1 from the first synthesis of the pipe, which set one
+lane per pipe, and F2 and F3 from the first global routes. Counts in the older rows are restated for one lane where the
 lane count enters them (R7, R12), and R9 keeps the two-lane outline it was
 found on. Table 1 gives each finding with the testbench run or flow run that
 covers it. The faults that the protocol model found are kept in
@@ -188,6 +188,22 @@ Tumen-MUP Table Update Protocol Model.
      - serious, plan estimate off by a factor of two
      - ``LANES`` = 1, so each pipe carries one lane and five macros
      - pipe synthesis and placement run records
+   * - F2
+     - The path table stands directly above the way row. The downlink lookup
+       channel ends under it, the lookup logic reaches the datapath only on
+       M6 over the table, and global routing of the pipe overflows by 3,490
+       tracks.
+     - serious, the pipe does not route
+     - The path table stands in the pipe's north-west corner, which leaves a
+       13 um channel above the ways
+     - runs R07 and R08, pipe global route without overflow
+   * - F3
+     - The top slot of 111 um leaves the top's logic 35 um beside the shadow
+       macros for about 7,700 um2 of cells. Global placement spreads it into
+       the strips, and the north strip overflows at global route.
+     - serious, the engine does not route
+     - A 150 um slot, which holds the top's logic at about 60%
+     - run R08, engine global route
 
 2 Review of the one-lane plan
 =============================

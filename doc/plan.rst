@@ -488,7 +488,7 @@ rules.
                      the macros (10.1)
    ``mup_engine``    four pipe outlines in one row, the top       about 5:1       from west a margin, ``u_pipe0``,
                      slot, the channels and the strips, with                      ``u_pipe1``, the top slot (three shadow
-                     the core as high as a shadow macro                           macros and top logic at 63%),
+                     the core as high as a shadow macro                           macros and top logic at about 60%),
                                                                                   ``u_pipe2``, ``u_pipe3``, a margin
    ================  ===========================================  ==============  =============================================
 
@@ -496,6 +496,16 @@ Channels between neighbours are 10 um. The strips along the engine's south and
 north edges come to about 11 um, because the 166.6 um shadow macros set the
 core's height and the pipes are shorter. ``u_pipe2`` and ``u_pipe3`` are mirrored (MY), so the control
 edges of ``u_pipe1`` and ``u_pipe2`` face the top slot.
+
+The top slot is 150 um wide, wider than the 100 um first planned. The top's
+cells take about 7,700 um2 as placed, and the 75 um of the slot beside the
+shadow macros holds them at about 60%. A 111 um slot left them only 35 um, so
+global placement spread the top's logic into the strips, and the north strip
+overflowed at global route (run R08). The lane buffers must stay in the
+strips at their pins, so the slot is not fenced: soft placement blockages
+over the pipes' columns moved those buffers to the slot's edge. The engine
+outline is 918.2 x 172.8 um, an aspect
+of 5.3.
 
 8.2 Pipe macros
 ---------------
@@ -505,9 +515,13 @@ west uplink way 0, uplink way 1, downlink way 0 and downlink way 1, with a
 channel for the lookup wiring beside each pin edge. Stacking two ways
 (84 um each) would make a one-lane pipe at least 168 um high, an aspect of
 about 0.9 at 63%, so the row replaces the plan's two columns. The path table
-stands above the row, pins toward the lane's confirm and build logic, and
-the datapath fills the east part of the pipe between the lane pins on the
-south and north edges.
+stands in the pipe's north-west corner, pins east toward the lane's confirm
+and build logic, and the datapath fills the east part of the pipe between the
+lane pins on the south and north edges. Standing directly above the row, the
+path table closed the exits of the lookup channels and left the lookup logic
+only M6 for its wiring east to the datapath, and global routing overflowed by
+3,490 tracks (run R07). In the corner it leaves a 13 um channel above the
+ways, and the pipe routes without overflow (run R08).
 
 8.3 Layers and strips
 ---------------------

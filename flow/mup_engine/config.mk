@@ -30,13 +30,16 @@ export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fa
 
 # From west: margin, u_pipe0, u_pipe1, top slot, u_pipe2, u_pipe3 (mirrored),
 # margin. The shadow banks (166.6 um) set the core height, 632 rows, which
-# leaves strips of about 11 um along the south and north edges.
-export DIE_AREA               = 0 0 880.146 172.8
-export CORE_AREA              = 1.08 1.08 879.066 171.72
+# leaves strips of about 11 um along the south and north edges. The slot is
+# sized for the top's placed cells at about 60% beside the banks, so that
+# none of its logic spills into the strips, whose tracks the lane, test and
+# configuration wiring needs (run R08).
+export DIE_AREA               = 0 0 918.216 172.8
+export CORE_AREA              = 1.08 1.08 917.136 171.72
 export PIPE_MARGIN            = 10
 export PIPE_CHANNEL           = 10
 export PIPE_STRIP             = 11.34
-export TOP_SLOT               = 111.3
+export TOP_SLOT               = 150
 export MACRO_HALO             = 2
 export FOOTPRINT_TCL          = $(PROJECT_ROOT)/flow/mup_engine/floorplan.tcl
 export TAPCELL_TCL            = $(PROJECT_ROOT)/flow/tapcell.tcl
@@ -88,7 +91,7 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_AS
                                 INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL
 
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/clock_wires.tcl
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/mup_engine/clock_split.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
@@ -100,3 +103,10 @@ export TNS_END_PERCENT        = 100
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+
+# -----------------------------------------------------------------------------
+# Final stage
+# -----------------------------------------------------------------------------
+
+export ADDITIONAL_GDS         = $(PIPE_VIEW_DIR)/final.gds
+export PRE_FINAL_REPORT_TCL   = $(PROJECT_ROOT)/flow/layer_rc.tcl
