@@ -97,9 +97,9 @@ check-slack:
 # -----------------------------------------------------------------------------
 
 # The committed pictures under doc/images are made by this target from the
-# placed layouts, reduced to 64 colours
+# routed layouts, reduced to 64 colours
 .PHONY: doc-images
 doc-images: pictures
 	mkdir -p doc/images
-	convert build/mup_engine/placed.png -resize 900x -colors 64 doc/images/engine_placement.png
-	convert build/mup_pipe/placed.png -resize 480x -colors 64 doc/images/pipe_placement.png
+	convert build/mup_engine/layout.png -resize 900x -colors 64 doc/images/engine_layout.png
+	convert build/mup_pipe/layout.png -resize 480x -colors 64 doc/images/pipe_layout.png

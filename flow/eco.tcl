@@ -4,7 +4,7 @@
 
 # Environment: ROUTED_DB, OUT_DB, SPEF (the final extraction of that routing),
 # LEVEL_SDC, MACRO_LIBS (a "slow fast" pair of lists of the macros' and
-# blocks' views), FILL_CELLS and REPORTS.
+# blocks' views), FILL_CELLS, REPORTS, and PIPE_VIEW_DIR at the engine.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 
@@ -49,6 +49,14 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Engine: the pipes' clock pads are set again with the extracted clock
+# arrival, since placement estimates put the top's tree about 30 ps later
+# against the spine than routing does (run R10)
+if {[llength [get_pins -quiet u_pipe*/core_clk]]} {
+  source $::env(PROJECT_ROOT)/flow/mup_engine/clock_balance.tcl
+  rebalance_pipes BUFx2_ASAP7_75t_SL 15.0
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -59,6 +67,16 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if {![info exists before($name)] || $before($name) ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match u_pipe*_clock_* [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {

@@ -131,7 +131,9 @@ ECO_FILL_CELLS    = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_7
 define level_final
 $$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_3_fillcell.odb
 	$$($(1)_FLOW) NUM_CORES=$(ROUTE_CORES) finish > build/$(1)/finish.log 2>&1 || (tail -30 build/$(1)/finish.log; exit 1)
-	ROUTED_DB=$$< OUT_DB=$$@ SPEF=$$($(1)_RESULTS)/6_final.spef LEVEL_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc \
+	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_RESULTS)/5_4_eco_input.spef
+	ROUTED_DB=$$< OUT_DB=$$@ SPEF=$$($(1)_RESULTS)/5_4_eco_input.spef LEVEL_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc \
+	PROJECT_ROOT=$(PROJECT_ROOT) PIPE_VIEW_DIR=$(PROJECT_ROOT)/$(PIPE_DIR) \
 	MACRO_LIBS='$(3)' FILL_CELLS="$(ECO_FILL_CELLS)" REPORTS=$$(subst results,reports,$$($(1)_RESULTS)) \
 	FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl \
 	  > build/$(1)/eco.log 2>&1 || (tail -30 build/$(1)/eco.log; exit 1)
@@ -232,9 +234,9 @@ check-routed-engine:
 
 .PHONY: pictures
 pictures:
-	PLACED_DEF=$(mup_pipe_RESULTS)/3_place.def LEVEL_CONFIG=flow/mup_pipe/config.mk \
-	PICTURE=$(PIPE_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(PIPE_DIR)/final.def LEVEL_CONFIG=flow/mup_pipe/config.mk \
+	PICTURE=$(PIPE_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -exit -no_init flow/picture.tcl > $(PIPE_DIR)/picture.log 2>&1
-	PLACED_DEF=$(mup_engine_RESULTS)/3_place.def LEVEL_CONFIG=flow/mup_engine/config.mk \
-	PICTURE=$(ENGINE_DIR)/placed.png EXTRA_LEF=$(PIPE_DIR)/mup_pipe.lef QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(ENGINE_DIR)/final.def LEVEL_CONFIG=flow/mup_engine/config.mk \
+	PICTURE=$(ENGINE_DIR)/layout.png EXTRA_LEF=$(PIPE_DIR)/mup_pipe.lef QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -exit -no_init flow/picture.tcl > $(ENGINE_DIR)/picture.log 2>&1

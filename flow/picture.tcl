@@ -1,8 +1,8 @@
 # =============================================================================
-# picture.tcl           Picture of a placed level
+# picture.tcl           Picture of a level's layout
 # =============================================================================
 
-# Environment: PLACED_DEF, LEVEL_CONFIG, PICTURE, and optionally EXTRA_LEF
+# Environment: LAYOUT_DEF, LEVEL_CONFIG, PICTURE, and optionally EXTRA_LEF
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -18,7 +18,7 @@ foreach lef [regexp -all -inline {\S+\.lef} [string map [list {$(PLATFORM_DIR)} 
 if {[info exists ::env(EXTRA_LEF)]} {
   read_lef $::env(EXTRA_LEF)
 }
-read_def $::env(PLACED_DEF)
+read_def $::env(LAYOUT_DEF)
 
 # About 1,000 pixels wide
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]

@@ -1,0 +1,110 @@
+# =============================================================================
+# clock_balance.tcl     Pipe flop arrival against the top's registers
+# =============================================================================
+
+# Midway between early and late arrival at the slow corner, as the port
+# budgets count it
+proc slow_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+# A pipe's own tree, midway between early and late, from its slow view at the
+# slew on its clock pin
+proc view_insertion {view slew} {
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set sum 0.0
+  foreach kind {min max} {
+    set at [string first "${kind}_clock_tree_path" $text]
+    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $text -> template values
+    set at [string first "lu_table_template($template)" $text]
+    regexp -start $at {index_1\("([^"]+)"} $text -> index
+    set slews  [split $index ,]
+    set delays [split $values ,]
+    set delay  [lindex $delays end]
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+      if {$slew <= [lindex $slews $i]} {
+        set low   [lindex $slews [expr {$i - 1}]]
+        set share [expr {($slew - $low) / ([lindex $slews $i] - $low)}]
+        set delay [expr {[lindex $delays [expr {$i - 1}]] * (1 - $share) + [lindex $delays $i] * $share}]
+        break
+      }
+    }
+    set sum [expr {$sum + $delay}]
+  }
+  return [expr {$sum / 2.0}]
+}
+
+# The flow sources this file inside a procedure, so the view's name is global
+set ::pipe_view $::env(PIPE_VIEW_DIR)/mup_pipe_slow.lib
+proc pipe_flops {name} {
+  set pin [get_pins $name/core_clk]
+  return [expr {[slow_arrival $pin] + [view_insertion $::pipe_view [get_property $pin slew_max_rise]]}]
+}
+
+# Pads of one pipe, from its tap back toward the spine
+proc pipe_pads {name} {
+  set block [ord::get_db_block]
+  set pads {}
+  set inst [$block findInst ${name}_clock_tap]
+  while {1} {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match ${name}_clock_pad* [$driver getName]]} {
+      return $pads
+    }
+    lappend pads [$driver getName]
+    set inst $driver
+  }
+}
+
+# The resizer will not remove a buffer on a clock net, so a pad is taken out
+# in the database: its loads move to its input net
+proc remove_pad {name} {
+  set pad [[ord::get_db_block] findInst $name]
+  set input  [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
+# On the routed database each pipe is brought within one pad of the top's
+# registers, by taking pads off nearest its tap or adding them there
+proc rebalance_pipes {pad_cell step} {
+  unset_dont_touch [get_cells u_pipe*_clock_*]
+  set registers [mean_clock_arrival core_clk slow]
+  foreach pin [get_pins u_pipe*/core_clk] {
+    set name [get_name [get_cells -of_objects $pin]]
+    set removed 0
+    set added 0
+    while {[pipe_flops $name] - $registers > $step} {
+      set pads [pipe_pads $name]
+      if {![llength $pads]} {
+        break
+      }
+      remove_pad [lindex $pads 0]
+      incr removed
+    }
+    while {$registers - [pipe_flops $name] > $step} {
+      set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins ${name}_clock_tap/A] \
+        -buffer_name ${name}_clock_pad -net_name ${name}_clock_pad]
+      incr added
+    }
+    puts [format "%s: flops %.1f ps against registers %.1f ps, %d pads removed, %d added" \
+      $name [pipe_flops $name] $registers $removed $added]
+  }
+  set_dont_touch [get_cells u_pipe*_clock_*]
+}
