@@ -2,7 +2,7 @@
 # mup_engine.toml       Engine top sign-off configuration
 # =============================================================================
 
-include = "signoff/mup_engine.limits.toml"
+include = ["signoff/mup_engine.limits.toml", "signoff/mup_engine_bumps.toml"]
 design  = "designs/mup_engine.json"
 patience = 4
 

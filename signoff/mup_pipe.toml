@@ -57,6 +57,18 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "a lockup latch ends every scan chain, as the test plan requires"
 
+[[allow]]
+what   = "unread_input"
+names  = ["rx0_side[56]", "rx0_side[57]", "rx0_side[58]", "rx0_side[59]",
+          "rx0_side[60]", "rx0_side[61]", "rx0_side[62]", "rx0_side[63]"]
+reason = "the interface ignores the received sideband's status byte, since the pipe writes its own status there"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ack_data[16]", "ack_data[17]", "ack_data[18]", "ack_data[19]",
+          "ack_data[20]", "ack_data[21]", "ack_data[22]", "ack_data[23]"]
+reason = "bits 23:16 of the acknowledgment word are zero in the interface's format"
+
 # -----------------------------------------------------------------------------
 # Pipe port budgets, derived from the top's wiring in the specification
 # -----------------------------------------------------------------------------
