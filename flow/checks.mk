@@ -1,0 +1,158 @@
+# =============================================================================
+# checks.mk             Flat timing, clock, SLVT and utilization checks
+# =============================================================================
+
+export FLOW_HOME ?= /opt/orfs/flow
+CHECK_DIR      = build/flat
+CHECK_THREADS ?= 4
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CHECK_PIPE_BASE   = build/mup_pipe/orfs/results/asap7/mup_pipe/base
+CHECK_ENGINE_BASE = build/mup_engine/orfs/results/asap7/mup_engine/base
+
+# -----------------------------------------------------------------------------
+# Limits
+# -----------------------------------------------------------------------------
+
+# Slack at least CHECK_SLACK_PS in every mode (setup at SS, hold at SS and
+# FF). The floorplan targets come from each level's config.mk, with the
+# tolerances of the placed-design check.
+CHECK_SLACK_PS        ?= 0
+CHECK_INSERTION_PS    ?= 650
+CHECK_SKEW_PS         ?= 120
+CHECK_SLVT_PCT        ?= 32
+CHECK_UTILIZATION_PTS ?= 5
+CHECK_ASPECT_PCT      ?= 15
+
+# -----------------------------------------------------------------------------
+# Results under check
+# -----------------------------------------------------------------------------
+
+# By default the routed netlists, layouts and extracted parasitics of both
+# levels. CHECK_RESULTS=stage takes a saved stage of each level, exported
+# below with parasitics estimated from the placement, and every path can be
+# set on its own.
+CHECK_RESULTS ?= final
+CHECK_STAGE   ?= 4_cts
+
+ifeq ($(CHECK_RESULTS),final)
+CHECK_PIPE_NETLIST   ?= build/mup_pipe/final.v
+CHECK_PIPE_DEF       ?= build/mup_pipe/final.def
+CHECK_PIPE_SPEF      ?= build/mup_pipe/final.spef
+CHECK_ENGINE_NETLIST ?= build/mup_engine/final.v
+CHECK_ENGINE_DEF     ?= build/mup_engine/final.def
+CHECK_ENGINE_SPEF    ?= build/mup_engine/final.spef
+CHECK_PARASITICS     ?= extracted from the routed layouts
+else
+CHECK_PIPE_NETLIST   ?= $(CHECK_DIR)/stage/mup_pipe.v
+CHECK_PIPE_DEF       ?= $(CHECK_DIR)/stage/mup_pipe.def
+CHECK_PIPE_SPEF      ?= $(CHECK_DIR)/stage/mup_pipe.spef
+CHECK_ENGINE_NETLIST ?= $(CHECK_DIR)/stage/mup_engine.v
+CHECK_ENGINE_DEF     ?= $(CHECK_DIR)/stage/mup_engine.def
+CHECK_ENGINE_SPEF    ?= $(CHECK_DIR)/stage/mup_engine.spef
+CHECK_PARASITICS     ?= estimated from the $(CHECK_STAGE) placement without routed wires
+endif
+
+# The pipe's abstract, by which the top places it
+CHECK_PIPE_LEF ?= build/mup_pipe/mup_pipe.lef
+
+# -----------------------------------------------------------------------------
+# Stage export
+# -----------------------------------------------------------------------------
+
+# Netlist, DEF and placement parasitics of each level, from one read of its
+# saved stage, so that the three agree while the flow runs on
+CHECK_LIB_DIR = $(CHECK_PLATFORM)/lib/NLDM
+
+$(CHECK_DIR)/stage/mup_pipe.v $(CHECK_DIR)/stage/mup_pipe.def $(CHECK_DIR)/stage/mup_pipe.spef &: \
+    $(CHECK_PIPE_BASE)/$(CHECK_STAGE).odb flow/stage_export.tcl
+	@mkdir -p $(CHECK_DIR)/stage
+	STAGE_DB=$< LEVEL_SDC=constraints/mup_pipe.sdc EXPORT_PREFIX=$(CHECK_DIR)/stage/mup_pipe \
+	EXTRA_LIBS="$(CHECK_LIB_DIR)/fakeram_256x128.lib $(CHECK_LIB_DIR)/fakeram7_64x256.lib" \
+	  $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/stage_export.tcl \
+	  > $(CHECK_DIR)/stage/mup_pipe.log 2>&1 || (tail -20 $(CHECK_DIR)/stage/mup_pipe.log; exit 1)
+
+$(CHECK_DIR)/stage/mup_engine.v $(CHECK_DIR)/stage/mup_engine.def $(CHECK_DIR)/stage/mup_engine.spef &: \
+    $(CHECK_ENGINE_BASE)/$(CHECK_STAGE).odb flow/stage_export.tcl
+	@mkdir -p $(CHECK_DIR)/stage
+	STAGE_DB=$< LEVEL_SDC=constraints/mup_engine.sdc EXPORT_PREFIX=$(CHECK_DIR)/stage/mup_engine \
+	EXTRA_LIBS="$(CHECK_LIB_DIR)/fakeram7_2048x39.lib $(wildcard build/mup_pipe/mup_pipe_slow.lib)" \
+	  $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/stage_export.tcl \
+	  > $(CHECK_DIR)/stage/mup_engine.log 2>&1 || (tail -20 $(CHECK_DIR)/stage/mup_engine.log; exit 1)
+
+# -----------------------------------------------------------------------------
+# Check runner
+# -----------------------------------------------------------------------------
+
+# A run passes only by its exit status together with its closing line, so
+# that a crash after the verdict still fails. Its summary lines are echoed.
+define check_run
+start=$$(date +%s); \
+if $(2) > $(1) 2>&1 && grep -q '^CHECK PASS' $(1); then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+grep -E '^(FIGURE|PASS|FAIL|INFO|CHECK)' $(1) || tail -5 $(1); \
+echo "$(3): $$result ($$(( $$(date +%s) - start )) s)"
+endef
+
+CHECK_FLAT_ENV = ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) PIPE_NETLIST=$(CHECK_PIPE_NETLIST) \
+                 ENGINE_SPEF=$(CHECK_ENGINE_SPEF) PIPE_SPEF=$(CHECK_PIPE_SPEF) \
+                 ENGINE_SDC=constraints/mup_engine.sdc PARASITICS="$(CHECK_PARASITICS)"
+CHECK_FLAT_INPUTS = $(CHECK_ENGINE_NETLIST) $(CHECK_PIPE_NETLIST) $(CHECK_ENGINE_SPEF) $(CHECK_PIPE_SPEF)
+
+CHECK_LEFS = $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_2048x39,$(CHECK_PLATFORM)/lef/$(macro).lef) \
+             $(CHECK_PIPE_LEF)
+CHECK_SHARE = python3 tests/cell_share.py --def mup_pipe=$(CHECK_PIPE_DEF) --def mup_engine=$(CHECK_ENGINE_DEF) \
+              $(addprefix --lef ,$(CHECK_LEFS)) \
+              --config mup_pipe=flow/mup_pipe/config.mk --config mup_engine=flow/mup_engine/config.mk \
+              --slvt-limit $(CHECK_SLVT_PCT) --utilization-points $(CHECK_UTILIZATION_PTS) \
+              --aspect-percent $(CHECK_ASPECT_PCT)
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+FLAT_MODES   ?= func shift capture mbist
+FLAT_CORNERS ?= SS FF
+
+.PHONY: flat-timing clock-hierarchy slvt-share utilization level-checks
+
+# One session for each mode and corner
+flat-timing: $(CHECK_FLAT_INPUTS)
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    tag=$${mode}_$$(echo $$corner | tr A-Z a-z); \
+	    $(call check_run,$(CHECK_DIR)/timing_$$tag.log,$(CHECK_FLAT_ENV) SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner \
+	      REPORT_FILE=$(CHECK_DIR)/timing_$$tag.txt SLACK_LIMIT=$(CHECK_SLACK_PS) \
+	      $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/flat_timing.tcl,flat-timing $$mode $$corner); \
+	  done; \
+	done; \
+	echo "flat-timing: $$failed failed"; [ $$failed -eq 0 ]
+
+clock-hierarchy: $(CHECK_FLAT_INPUTS)
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	$(call check_run,$(CHECK_DIR)/clock.log,$(CHECK_FLAT_ENV) SIGNOFF_MODE=func FLAT_CORNER=SS \
+	  REPORT_FILE=$(CHECK_DIR)/clock.txt INSERTION_LIMIT=$(CHECK_INSERTION_PS) SKEW_LIMIT=$(CHECK_SKEW_PS) \
+	  $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/clock_hierarchy.tcl,clock-hierarchy); \
+	[ $$failed -eq 0 ]
+
+slvt-share: $(CHECK_PIPE_DEF) $(CHECK_ENGINE_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	$(call check_run,$(CHECK_DIR)/slvt.log,$(CHECK_SHARE) slvt,slvt-share); \
+	[ $$failed -eq 0 ]
+
+utilization: $(CHECK_PIPE_DEF) $(CHECK_ENGINE_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	$(call check_run,$(CHECK_DIR)/utilization.log,$(CHECK_SHARE) utilization,utilization); \
+	[ $$failed -eq 0 ]
+
+# Every check runs, and the summary counts the misses
+level-checks:
+	@failed=0; \
+	for check in flat-timing clock-hierarchy slvt-share utilization; do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "level-checks: $$failed of 4 failed"; [ $$failed -eq 0 ]
