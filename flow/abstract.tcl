@@ -24,13 +24,19 @@ read_db $::env(STAGE_DB)
 # that the view keeps the scan and MBIST arcs for every mode of the top
 set ::env(SIGNOFF_MODE) flow
 set ::clock_tree_built [regexp {^[4-6]_} [file tail $::env(STAGE_DB)]]
-read_sdc $::env(PROJECT_ROOT)/constraints/mup_pipe.sdc
-if {[info exists ::env(STAGE_SPEF)]} {
-  read_spef $::env(STAGE_SPEF)
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
+# Parasitics before the constraints, whose port budgets take their
+# reference register from the clock arrivals, and again after them
+source $platform/setRC.tcl
+proc read_parasitics {} {
+  if {[info exists ::env(STAGE_SPEF)]} {
+    read_spef $::env(STAGE_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
 }
+read_parasitics
+read_sdc $::env(PROJECT_ROOT)/constraints/mup_pipe.sdc
+read_parasitics
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -26,11 +26,17 @@ foreach corner {slow fast} flavour {SS FF} macro_libs $::env(MACRO_LIBS) {
 }
 read_db $::env(ROUTED_DB)
 
+# The extraction is read before the constraints, since the port budgets take
+# their reference register from the clock arrivals as the SDC is read, and
+# again after them, since a load set later is otherwise timed without it
 set ::env(SIGNOFF_MODE) flow
 set ::clock_tree_built 1
+source $platform/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }

@@ -21,15 +21,24 @@ foreach lib $::env(EXTRA_LIBS) {
 }
 read_db $::env(STAGE_DB)
 
+# Parasitics before the constraints, since the port budgets take their
+# reference register from the clock arrivals as the SDC is read; the
+# extraction is read again after it, since a load set later is otherwise
+# timed without it
 set ::clock_tree_built [regexp {^[4-6]_} [file tail $::env(STAGE_DB)]]
-read_sdc $::env(LEVEL_SDC)
+source $platform/setRC.tcl
 if {[info exists ::env(STAGE_SPEF)]} {
   read_spef $::env(STAGE_SPEF)
   set parasitics "extracted parasitics"
 } else {
-  source $platform/setRC.tcl
   estimate_parasitics -placement
   set parasitics "placement parasitics"
+}
+read_sdc $::env(LEVEL_SDC)
+if {[info exists ::env(STAGE_SPEF)]} {
+  read_spef $::env(STAGE_SPEF)
+} else {
+  estimate_parasitics -placement
 }
 set report [open $::env(REPORT_FILE) w]
 puts $report "stage [file tail $::env(STAGE_DB)], mode $::env(SIGNOFF_MODE), $flavour corner, $parasitics"
