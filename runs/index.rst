@@ -9,8 +9,8 @@ Each run that decided something has a record in this folder. Slack is the
 worst setup slack at the SS corner in the named mode, from the flow's own
 timing with placement parasitics and ideal clocks before the tree, or
 propagated clocks after it, and global-route parasitics in R07. Hold is at SS
-only, overflow is in tracks at global route, and no run has reached detailed
-routing. Table 1 lists the runs.
+only, overflow is in tracks at global route. From R09 the engine's figures come
+from sign-off's slack check with its own extraction. Table 1 lists the runs.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -106,6 +106,26 @@ routing. Table 1 lists the runs.
      - 3,490
      - not run
      - 16,542 at synthesis
+   * - R08
+     - pipe, engine
+     - c742503
+     - routed, ECO
+     - see record
+     - see record
+     - see record
+     - 69 (pipe)
+     - 0
+     - see record
+   * - R09
+     - pipe, engine
+     - 53ba498
+     - routed, ECO, GDS
+     - engine -113 (func, sign-off)
+     - -59,250 (func, sign-off)
+     - engine -20 at FF (sign-off)
+     - 69 (pipe)
+     - 0 (router)
+     - see record
 
 R02 and R03 were made from RTL with the staging-register fault and are
 superseded by R04. R06 records the testbench runs and the mutation check,

@@ -24,30 +24,34 @@ recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size with one lane per pipe (the sizing decision is in run record R01)
-and taken through the clock tree with timing met at SS with placement
-parasitics (R05). The testbench passes all eleven runs, and the mutation
-check passes at both levels (R06). Closed so far: the specification,
-interface and review table, the protocol models, the RTL and testbench, the
-constraints of every mode, synthesis, floorplan, scan stitching and the
-clock tree of both levels, and CI. Open: routing, GDS and the hand-off
-views, hold at FF, the drop analysis, flat timing across the hierarchy,
-coverage, gate-level and scan simulations, RTL freeze and the whole sign-off
-run of each level; every such item stands in `signoff/pending`.
+The design is **not signed off**. Both levels are synthesized, placed and
+routed at full size with one lane per pipe (the sizing decision is in run
+record R01) and written to GDS, with no router DRC violation at either level
+(R09). The testbench passes all eleven runs, and the mutation check passes at
+both levels (R06). Closed so far: the specification, interface and review
+table, the protocol models, the RTL and testbench, the constraints of every
+mode, synthesis, floorplan, scan stitching, the clock trees, routing, the ECO
+stage, GDS and the pipe's hand-off views, and CI. Open: the engine's timing
+by sign-off (R09: setup at SS -113 ps into the pipes, hold at FF -20 ps,
+since the spine's pads were set by the flow's extraction, which times the
+spine about 110 ps slower than sign-off's), the whole recorded sign-off run
+of each level, the drop analysis of the engine and of all-macro MBIST, flat
+timing across the hierarchy, gate-level and scan simulations on the routed
+netlists, and RTL freeze; every such item stands in `signoff/pending`.
 
 The known weaknesses are listed in the specification's review table and in
-the run records: the engine's margins after the tree are a few picoseconds,
-the clock still runs from a central root instead of the planned spine, a
-first global route of the pipe leaves 3,490 tracks of overflow (R07), and
-seven pipe and four engine mutants survive.
+the run records: the engine misses timing by sign-off (R09), the flow's own
+extraction disagrees with sign-off's on the double-width spine nets, the
+ECO stage and the pipe abstract with the extraction read before the
+constraints have not been run, and seven pipe and four engine mutants
+survive.
 
 Table 1 gives each target of the requirements against the latest measured
 figure and the run or check that produced it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 678 ps at SS, every mode | pipe +10.3 ps; engine +6.0 ps (func, capture), +3.2 ps (mbist), +83.5 ps (shift); after the tree, placement parasitics, not routed | R05 |
+| Clock | 678 ps at SS, every mode | engine -113 ps (func, capture, mbist), routed, sign-off's slack check; pipe not rerun on this build | R09 |
 | Engine size | about 315,000 placed cells | 341,241 placed cells after the tree with one lane per pipe, 23 macros | R01, R04 |
 | Cells per level | about 110,000 synthesized at most | pipe 61,969, top 23,692 | R04 |
 | Transmit rate at peak load | at least 99% of beats per cycle | 99.22% | bench `workload` |
@@ -57,12 +61,12 @@ figure and the run or check that produced it.
 | SLVT share | at most 32% of cells | pipe 7.1%, top 11.0% after the tree | R04 |
 | Insertion delay, skew | 650 ps, 120 ps through the hierarchy | not measured | |
 | Static IR drop | 3% at 1.25 times peak | not measured | |
-| Hold | met at SS and FF | SS: pipe +35.6 ps, engine +17.6 ps; FF engine -2.5 ps (mbist) by a script outside the flow | R05 |
+| Hold | met at SS and FF | engine -20 ps at FF (every mode), output hold -11 ps at FF, routed, sign-off's slack check | R09 |
 | Scan | 16 chains a pipe, 8 at the top, within 2% | pipe 1,073 to 1,074 flops, top 1,211 to 1,212 | R04 |
 | Mutants | 26 of 30, and 14 of 20 in control | engine 27 and 19; pipe 28 and 15 | R06 |
 
-Layout figures come from the runs named, on commit 34b540d with the layout
-settings of commit 79bab60 for R05. The bench figures come from the
+Layout figures come from the runs named: R04 on commit 34b540d, R05 with
+the layout settings of commit 79bab60, R09 on commit 53ba498. The bench figures come from the
 compiled testbench runs, and the mutation figures from sign-off's mutation
 check, on the commit that carries this README.
 
