@@ -11,10 +11,12 @@ The engine is four instances of the pipe partition `mup_pipe` around the top
 `mup_engine` (sequencer, session shadow, MBIST controller and TAP), in ASAP7
 at 1.475 GHz (678 ps), with full scan.
 
-![Engine placement](doc/images/engine_placement.png)
+![Engine layout](doc/images/engine_layout.png)
 
-The picture shows the placed engine of run R04, with the four pipes and the
-top slot between `u_pipe1` and `u_pipe2`; `make doc-images` makes it.
+The picture shows the routed engine of run R09, 918.2 x 172.8 um, with the
+four pipes and the top slot between `u_pipe1` and `u_pipe2`, and
+[the routed pipe](doc/images/pipe_layout.png); `make doc-images` makes both
+from the routed layouts.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and formats are
 in [doc/interface.rst](doc/interface.rst), the review findings in
