@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Run R09: Both Levels Routed to GDS, Engine Sign-off Timing
-=========================================================
+==========================================================
 
 1 What ran
 ==========
