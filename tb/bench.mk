@@ -27,7 +27,7 @@ $(addprefix bench-run-,$(BENCH_RUNS)): bench-run-%:
 	@$(SIM) -f $(BENCH_LIST) $(BENCH_CELLS) --top $(BENCH_TOP) +test=$* --seed $(BENCH_SEED) \
 	    +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1 \
 	    || (tail -20 $(BENCH_DIR)/$*.log; echo "bench $*: simulator failed"; exit 1)
-	@grep -v '^- ' $(BENCH_DIR)/$*.log | tail -1 | grep -qx 'BENCH PASS' \
+	@grep '^BENCH ' $(BENCH_DIR)/$*.log | tail -1 | grep -qx 'BENCH PASS' \
 	    || (tail -20 $(BENCH_DIR)/$*.log; echo "bench $*: no BENCH PASS"; exit 1)
 	@echo "bench $*: pass"
 
@@ -48,7 +48,7 @@ bench-verilator:
 	        > $(BENCH_DIR)/$$run.verilator.log 2>&1; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    cycles=$$(grep -m 1 '^FIGURE cycles' $(BENCH_DIR)/$$run.verilator.log | cut -d' ' -f3); \
-	    if grep -v '^- ' $(BENCH_DIR)/$$run.verilator.log | tail -1 | grep -qx 'BENCH PASS'; then \
+	    if grep '^BENCH ' $(BENCH_DIR)/$$run.verilator.log | tail -1 | grep -qx 'BENCH PASS'; then \
 	        echo "bench $$run: pass, $$cycles cycles, $$seconds s"; \
 	    else \
 	        echo "bench $$run: FAIL, $$cycles cycles, $$seconds s"; failed=1; \

@@ -108,14 +108,16 @@ gate-reset: gate-prepare
 # MBIST and TAP through the engine testbench
 # -----------------------------------------------------------------------------
 
-# One testbench run: GATE_BENCH_RUN NAME PLUSARGS
+# One testbench run: GATE_BENCH_RUN NAME PLUSARGS. The verdict is the
+# bench's last BENCH line, since the simulator may print a summary of its
+# warnings after it.
 define GATE_BENCH_RUN
 	$(call GATE_TIMER,$(GATE_WORK)/$(1).time) \
 	$(SIM) $(GATE_FILES) $(GATE_BENCH) --top mup_engine_tb $(GATE_SIM_FLAGS) +test=$(2) \
 	    +period_ns=$(GATE_PERIOD) $(3) > $(GATE_WORK)/$(1).log 2>&1; \
 	  status=$$?; grep '^ERROR\|MBIST:' $(GATE_WORK)/$(1).log | head -10; \
 	  [ -f $(GATE_WORK)/$(1).time ] && echo "$(1) run: $$(cat $(GATE_WORK)/$(1).time)"; \
-	  [ $$status -eq 0 ] && grep -v '^- ' $(GATE_WORK)/$(1).log | tail -1 | grep -qx 'BENCH PASS'
+	  [ $$status -eq 0 ] && grep '^BENCH ' $(GATE_WORK)/$(1).log | tail -1 | grep -qx 'BENCH PASS'
 endef
 
 gate-mbist: gate-prepare
