@@ -100,7 +100,7 @@ proc rebalance_pipes {pad_cell step} {
     }
     while {$registers - [pipe_flops $name] > $step} {
       set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins ${name}_clock_tap/A] \
-        -buffer_name ${name}_clock_pad -net_name ${name}_clock_pad]
+        -buffer_name ${name}_clock_pad -net_name ${name}_clock_pad_net]
       incr added
     }
     puts [format "%s: flops %.1f ps against registers %.1f ps, %d pads removed, %d added" \

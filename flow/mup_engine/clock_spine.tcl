@@ -63,9 +63,9 @@ set segments {}
 while {1} {
   set buffer [new_buffer $spine_cell clock_spine_$index $x $spine_y]
   [$buffer findITerm A] connect $previous
-  set previous [new_clock_net clock_spine_$index]
+  set previous [new_clock_net clock_spine_net_$index]
   [$buffer findITerm Y] connect $previous
-  assign_ndr -ndr clock_spine -net clock_spine_$index
+  assign_ndr -ndr clock_spine -net clock_spine_net_$index
   lappend segments [list $x $previous]
   incr index
   if {$x >= $spine_end - $spine_step / 2} {
@@ -112,7 +112,7 @@ foreach pipe $pipes {
   set count 0
   while {$target - [pipe_flops $name] > $step} {
     set pad [insert_buffer -buffer_cell $pad_cell -load_pins $tap_pin \
-      -buffer_name ${name}_clock_pad -net_name ${name}_clock_pad]
+      -buffer_name ${name}_clock_pad -net_name ${name}_clock_pad_net]
     estimate_parasitics -placement
     set tap_pin [get_pins [get_name $pad]/A]
     incr count
@@ -131,7 +131,7 @@ while {$target - [mean_clock_arrival core_clk slow] > $step} {
     }
   }
   set pad [insert_buffer -buffer_cell $pad_cell -load_pins $roots \
-    -buffer_name top_clock_pad -net_name top_clock_pad]
+    -buffer_name top_clock_pad -net_name top_clock_pad_net]
   estimate_parasitics -placement
   incr count
 }
