@@ -28,3 +28,7 @@ SYNTH_RUN    ?= $(SYNTH) tools/synth.tcl
 
 # The flow's OPENROAD_EXE: the router takes OpenROAD's commands and Tcl
 PNR_EXE      ?= $(shell command -v $(PNR))
+
+# Settings of the router's own for the repairs of the ECO stage, sourced by
+# flow/eco.tcl before them
+PNR_ECO_HOOK ?= tools/eco_hook.tcl
