@@ -4,7 +4,9 @@
 
 # Environment: ROUTED_DB, OUT_DB, SPEF (the final extraction of that routing),
 # LEVEL_SDC, MACRO_LIBS (a "slow fast" pair of lists of the macros' and
-# blocks' views), FILL_CELLS, REPORTS, and PIPE_VIEW_DIR at the engine.
+# blocks' views), FILL_CELLS, REPORTS, and PIPE_VIEW_DIR at the engine;
+# optional ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_SETUP_AGAIN and
+# ECO_HOOK.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 
@@ -63,8 +65,19 @@ if {[llength [get_pins -quiet u_pipe*/core_clk]]} {
   source $::env(PROJECT_ROOT)/flow/mup_engine/clock_balance.tcl
   rebalance_pipes BUFx2_ASAP7_75t_SL 15.0
 }
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+# At the engine, hold buffers take setup slack on short port paths, so setup
+# is repaired again after them
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
+  source $::env(ECO_HOOK)
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+repair_timing -hold -hold_margin $hold_margin
+if {[info exists ::env(ECO_SETUP_AGAIN)] && $::env(ECO_SETUP_AGAIN)} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+puts [format "eco: after repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 detailed_placement
 check_placement
 

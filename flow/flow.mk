@@ -22,16 +22,36 @@ ENGINE_RTL   = $(COMMON_RTL) rtl/pipe/mup_pipe.sv $(wildcard rtl/top/*.sv)
 PIPE_DIR     = build/mup_pipe
 ENGINE_DIR   = build/mup_engine
 
+# The pipe's abstract, by which the top places and times it
+PIPE_VIEWS   = $(PIPE_DIR)/mup_pipe.lef $(foreach corner,slow typical fast,$(PIPE_DIR)/mup_pipe_$(corner).lib)
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
+
+# A stage's inputs are named by a content stamp: the hashes of its input
+# files, rewritten only when one of them changes. A checkout laid anew over
+# a kept build/ then redoes only what changed in content, not in date.
+.PHONY: content-check
+content-check:
+
+# CONTENT_STAMP STAMP FILES
+define CONTENT_STAMP
+$(1): content-check
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new || { rm -f $$@.new; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$@: inputs changed"; fi
+endef
+
+$(eval $(call CONTENT_STAMP,$(PIPE_DIR)/synth.inputs,$(PIPE_RTL) constraints/mup_pipe.sdc tools/synth.tcl))
+$(eval $(call CONTENT_STAMP,$(ENGINE_DIR)/synth.inputs,$(ENGINE_RTL) constraints/mup_engine.sdc tools/synth.tcl))
 
 .PHONY: synth synth-pipe synth-engine
 synth: synth-pipe synth-engine
 synth-pipe: $(PIPE_DIR)/synth.v
 synth-engine: $(ENGINE_DIR)/synth.v
 
-$(PIPE_DIR)/synth.v: $(PIPE_RTL) constraints/mup_pipe.sdc tools/synth.tcl
+$(PIPE_DIR)/synth.v: $(PIPE_DIR)/synth.inputs
 	@mkdir -p $(PIPE_DIR)
 	@printf '%s\n' $(PIPE_RTL) > $(PIPE_DIR)/files.f
 	$(SYNTH_RUN) mup_pipe $(PIPE_DIR) $(PIPE_DIR)/files.f $(FLOW_CORES) > $(PIPE_DIR)/synth.log 2>&1 \
@@ -39,7 +59,7 @@ $(PIPE_DIR)/synth.v: $(PIPE_RTL) constraints/mup_pipe.sdc tools/synth.tcl
 	@cat $(PIPE_DIR)/synth_results.txt
 
 # The pipe is a hardened block at the top: only its ports are read
-$(ENGINE_DIR)/synth.v: $(ENGINE_RTL) constraints/mup_engine.sdc tools/synth.tcl
+$(ENGINE_DIR)/synth.v: $(ENGINE_DIR)/synth.inputs
 	@mkdir -p $(ENGINE_DIR)
 	@printf '%s\n' $(ENGINE_RTL) > $(ENGINE_DIR)/files.f
 	$(SYNTH_RUN) mup_engine $(ENGINE_DIR) $(ENGINE_DIR)/files.f $(FLOW_CORES) mup_pipe > $(ENGINE_DIR)/synth.log 2>&1 \
@@ -56,6 +76,16 @@ $(ENGINE_DIR)/synth.v: $(ENGINE_RTL) constraints/mup_engine.sdc tools/synth.tcl
 # clears the saved stages.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4_* *DFFLQx4_*
 
+# Every file a level's layout reads beside its netlist: constraints, the
+# level's configuration and scripts, and the shared stage scripts. Any change
+# redoes that level's layout from the floorplan.
+LAYOUT_SCRIPTS = flow/tapcell.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/write_placed.tcl \
+                 flow/clock_wires.tcl flow/cts.tcl flow/layer_rc.tcl
+LAYOUT_INPUTS_mup_pipe   = constraints/mup_pipe.sdc $(wildcard flow/mup_pipe/*) $(LAYOUT_SCRIPTS)
+LAYOUT_INPUTS_mup_engine = constraints/mup_engine.sdc $(wildcard flow/mup_engine/*) \
+                           $(LAYOUT_SCRIPTS) \
+                           $(PIPE_VIEWS)
+
 define level_flow
 $(1)_WORK    = $(PROJECT_ROOT)/build/$(1)/orfs
 $(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
@@ -67,7 +97,10 @@ $(1)_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DONT_USE_CELLS="$(FLOW_DONT_USE)" \
                -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
-$$($(1)_WORK)/handoff.stamp: build/$(1)/synth.v constraints/$(1).sdc
+$$(eval $$(call CONTENT_STAMP,build/$(1)/layout.inputs,build/$(1)/synth.v $$(LAYOUT_INPUTS_$(1))))
+build/$(1)/layout.inputs: build/$(1)/synth.v
+
+$$($(1)_WORK)/handoff.stamp: build/$(1)/layout.inputs
 	mkdir -p $$($(1)_RESULTS)
 	rm -f $$($(1)_RESULTS)/[1-6]_*
 	cp build/$(1)/synth.v $$($(1)_RESULTS)/1_2_yosys.v
@@ -78,7 +111,7 @@ $(eval $(call level_flow,mup_pipe))
 $(eval $(call level_flow,mup_engine))
 
 # A new pipe abstract clears the top's saved stages too
-$(mup_engine_WORK)/handoff.stamp: $(PIPE_DIR)/mup_pipe.lef
+$(ENGINE_DIR)/layout.inputs: $(PIPE_VIEWS)
 
 $(mup_pipe_RESULTS)/%.odb: $(mup_pipe_WORK)/handoff.stamp
 	$(mup_pipe_FLOW) $@ > $(PIPE_DIR)/$*.log 2>&1 || (tail -30 $(PIPE_DIR)/$*.log; exit 1)
@@ -117,6 +150,14 @@ route-pipe: $(mup_pipe_WORK)/handoff.stamp
 route-engine: $(mup_engine_WORK)/handoff.stamp
 	$(mup_engine_FLOW) NUM_CORES=$(ROUTE_CORES) route > $(ENGINE_DIR)/route.log 2>&1 || (tail -30 $(ENGINE_DIR)/route.log; exit 1)
 
+# The engine's ECO repairs setup with a wider margin, with the router's own
+# settings, and again after the hold buffers, whose margin is narrow
+ENGINE_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_AGAIN=1 ECO_HOOK=$(PNR_ECO_HOOK)
+
+# The ECO stage starts again from the routed and filled database whenever
+# its own scripts change
+ECO_INPUTS = flow/eco.tcl flow/mup_engine/clock_balance.tcl $(PNR_ECO_HOOK)
+
 # The ECO stage repairs the routed database with the first final stage's
 # extraction and routes the changed nets again; the final stage then runs
 # once more on its result.
@@ -129,13 +170,16 @@ ECO_FILL_CELLS    = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_7
                     $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
 define level_final
-$$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_3_fillcell.odb
+$$(eval $$(call CONTENT_STAMP,build/$(1)/eco.inputs,$(ECO_INPUTS)))
+
+$$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_3_fillcell.odb build/$(1)/eco.inputs
+	cp $$< $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_FLOW) NUM_CORES=$(ROUTE_CORES) finish > build/$(1)/finish.log 2>&1 || (tail -30 build/$(1)/finish.log; exit 1)
 	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_RESULTS)/5_4_eco_input.spef
 	ROUTED_DB=$$< OUT_DB=$$@ SPEF=$$($(1)_RESULTS)/5_4_eco_input.spef LEVEL_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc \
 	PROJECT_ROOT=$(PROJECT_ROOT) PIPE_VIEW_DIR=$(PROJECT_ROOT)/$(PIPE_DIR) \
 	MACRO_LIBS='$(3)' FILL_CELLS="$(ECO_FILL_CELLS)" REPORTS=$$(subst results,reports,$$($(1)_RESULTS)) \
-	FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl \
+	$(4) FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl \
 	  > build/$(1)/eco.log 2>&1 || (tail -30 build/$(1)/eco.log; exit 1)
 	grep '^eco:' build/$(1)/eco.log
 	cp $$@ $$($(1)_RESULTS)/5_route.odb
@@ -144,8 +188,8 @@ final-$(2): route-$(2) $$($(1)_RESULTS)/5_4_eco.odb
 	$$($(1)_FLOW) NUM_CORES=$(ROUTE_CORES) finish > build/$(1)/finish.log 2>&1 || (tail -30 build/$(1)/finish.log; exit 1)
 	for kind in $(HANDOFF_FILES); do cp $$($(1)_RESULTS)/6_final.$$$$kind build/$(1)/final.$$$$kind || exit 1; done
 endef
-$(eval $(call level_final,mup_pipe,pipe,$(PIPE_MACRO_LIBS)))
-$(eval $(call level_final,mup_engine,engine,$(ENGINE_MACRO_LIBS)))
+$(eval $(call level_final,mup_pipe,pipe,$(PIPE_MACRO_LIBS),ECO_SETUP_MARGIN=5))
+$(eval $(call level_final,mup_engine,engine,$(ENGINE_MACRO_LIBS),$(ENGINE_ECO_SETTINGS)))
 
 # Supply bumps for the engine's drop analysis, from the final strap positions.
 # The output is committed, since sign-off reads it from the checkout.
@@ -163,7 +207,6 @@ bump-sources:
 # through make abstract-pipe, which writes them from the saved stage.
 PIPE_STAGE ?= 6_final
 PIPE_SPEF   = $(if $(filter 6_final,$(PIPE_STAGE)),STAGE_SPEF=$(mup_pipe_RESULTS)/6_final.spef)
-PIPE_VIEWS  = $(PIPE_DIR)/mup_pipe.lef $(foreach corner,slow typical fast,$(PIPE_DIR)/mup_pipe_$(corner).lib)
 $(PIPE_VIEWS):
 	$(MAKE) --no-print-directory abstract-pipe
 
