@@ -156,3 +156,60 @@ level-checks:
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "level-checks: $$failed of 4 failed"; [ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# Summed drop
+# -----------------------------------------------------------------------------
+
+# The two levels' drops add, so their sum is held to the whole limit: 3% at
+# 1.25 times the peak, which is 2.4% at the workload's power. The workload
+# case reads each level's whole sign-off run, the MBIST case the drop runs
+# below.
+DROP_LIMIT_PCT ?= 2.4
+DROP_CASES     ?= workload=build/signoff/mup_pipe/report.json,build/signoff/mup_engine/report.json \
+                  mbist=build/signoff/mbist_mup_pipe/report.json,build/signoff/mbist_mup_engine/report.json
+
+.PHONY: summed-drop mbist-drop
+summed-drop:
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	$(call check_run,$(CHECK_DIR)/drop.log,python3 tests/summed_drop.py $(addprefix --case ,$(DROP_CASES)) \
+	  --limit $(DROP_LIMIT_PCT),summed-drop); \
+	[ $$failed -eq 0 ]
+
+# Sign-off's power and drop checks with the all-macro MBIST run as workload
+mbist-drop:
+	@for level in mup_pipe mup_engine; do \
+	  $(SIGNOFF) run signoff/mbist/$$level.toml --only power,ir -j $(CHECK_THREADS) \
+	    --out build/signoff/mbist_$$level > build/signoff_mbist_$$level.log 2>&1; \
+	  tail -3 build/signoff_mbist_$$level.log; \
+	done
+
+# -----------------------------------------------------------------------------
+# Negative runs
+# -----------------------------------------------------------------------------
+
+# Each check must fail once on a broken input: limits no layout can meet, or
+# a level's report without its drop figure
+.PHONY: level-checks-negative
+level-checks-negative:
+	@mkdir -p $(CHECK_DIR)/negative
+	@python3 -c "import json; json.dump({'name': 'no_drop', 'checks': {}, 'figures': {}}, open('$(CHECK_DIR)/negative/no_drop.json', 'w'))"
+	@failed=0; \
+	for run in "flat-timing CHECK_SLACK_PS=1000 FLAT_MODES=func FLAT_CORNERS=SS" \
+	           "clock-hierarchy CHECK_INSERTION_PS=100 CHECK_SKEW_PS=1" \
+	           "slvt-share CHECK_SLVT_PCT=0.1" \
+	           "utilization CHECK_UTILIZATION_PTS=0 CHECK_ASPECT_PCT=0" \
+	           "summed-drop DROP_LIMIT_PCT=0.001" \
+	           "summed-drop DROP_CASES=workload=$(CHECK_DIR)/negative/no_drop.json,$(CHECK_DIR)/negative/no_drop.json"; do \
+	  set -- $$run; \
+	  log=$(CHECK_DIR)/negative/$$1.log; \
+	  if ! $(MAKE) --no-print-directory CHECK_DIR=$(CHECK_DIR)/negative $$run > $$log 2>&1 \
+	     && grep -q '^CHECK FAIL' $$log; then \
+	    grep -m 3 -E '^FAIL' $$log; \
+	    echo "$$run: failed, as it must"; \
+	  else \
+	    echo "$$run: FAIL, the check did not report a miss"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "level-checks-negative: $$failed checks passed a broken input"; [ $$failed -eq 0 ]

@@ -654,6 +654,7 @@ module mup_engine_tb;
     logic [63:0]           captured;
     logic [MBIST_BITS-1:0] status;
     longint                start;
+    realtime               start_ns;
     int                    polls;
     bench_frame            probe;
     reset_engine();
@@ -669,6 +670,7 @@ module mup_engine_tb;
     check_idle_status(captured[MBIST_BITS-1:0], "before the march");
     tap_update();
     start = tap_update_cycle;
+    start_ns = $realtime;
     close_after_mode("MBIST start", start);
 
     // a frame waits at the last lane through the march and the sweep after it
@@ -689,6 +691,8 @@ module mup_engine_tb;
       env.fail($sformatf("MBIST: fail bits %06x on fault-free macros", fail_bits(status)));
     env.note($sformatf("MBIST: done seen %0d cycles after start", tap_capture_cycle - start));
     $display("FIGURE mbist_cycles %0d", tap_capture_cycle - start);
+    $display("FIGURE mbist_start_ns %0d", $rtoi(start_ns));
+    $display("FIGURE mbist_done_ns %0d", $rtoi($realtime));
 
     // mode 0: sweep, open, translate again
     mbist_access(0, 0, status);

@@ -6,3 +6,5 @@ include = "signoff/mup_pipe.toml"
 
 [power]
 workload = "+test=mbist"
+from_ns  = "mbist_start_ns"
+to_ns    = "mbist_done_ns"
