@@ -24,6 +24,7 @@ help:
 	@echo "make synth | place    synthesis | layout to placement, both levels"
 	@echo "make signoff-function sign-off lock, design and bench checks"
 	@echo "make signoff-early    sign-off constraint checks on the placed layouts"
+	@echo "make signoff          whole sign-off of both levels, recorded"
 	@echo "make model            protocol models (outside CI)"
 
 # -----------------------------------------------------------------------------
@@ -48,6 +49,17 @@ signoff-function: signoff-lock
 	    > build/signoff_function_$$level.log 2>&1; status=$$?; \
 	  tail -4 build/signoff_function_$$level.log; \
 	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Whole sign-off of each level, the pipe first since the top reads its run.
+# Each run records its figures.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff: signoff-lock
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > build/signoff_$$level.log 2>&1; \
+	  status=$$?; tail -3 build/signoff_$$level.log; [ $$status -eq 0 ] || exit 1; \
 	done
 
 # Placed databases, written as DEF by the flow
