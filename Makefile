@@ -24,7 +24,7 @@ help:
 	@echo "make synth | place    synthesis | layout to placement, both levels"
 	@echo "make signoff-function sign-off lock, design and bench checks"
 	@echo "make signoff-early    sign-off constraint checks on the placed layouts"
-	@echo "make signoff          whole sign-off of both levels, recorded"
+	@echo "make signoff          both levels rebuilt, signed off whole and recorded, own checks"
 	@echo "make model            protocol models (outside CI)"
 
 # -----------------------------------------------------------------------------
@@ -51,16 +51,28 @@ signoff-function: signoff-lock
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
-# Whole sign-off of each level, the pipe first since the top reads its run.
-# Each run records its figures.
+# Whole sign-off: every level rebuilt to GDS with its ECO stage, sign-off
+# run whole on each, the pipe first since the top reads its run, then the
+# project's own checks. Each sign-off run records its figures. Every step
+# runs; the closing line counts the misses.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS = level-checks gate summed-drop
 
 .PHONY: signoff
 signoff: signoff-lock
-	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > build/signoff_$$level.log 2>&1; \
-	  status=$$?; tail -3 build/signoff_$$level.log; [ $$status -eq 0 ] || exit 1; \
-	done
+	$(MAKE) --no-print-directory final-pipe abstract-pipe final-engine
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > build/signoff_$$level.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  tail -1 build/signoff_$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory mbist-drop; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step > build/signoff_$$step.log 2>&1 || failed=$$((failed + 1)); \
+	  tail -1 build/signoff_$$step.log; \
+	done; \
+	echo "signoff: $$failed of $$(( $(words $(LEVELS) $(SIGNOFF_STEPS)) )) steps failed"; [ $$failed -eq 0 ]
 
 # Placed databases, written as DEF by the flow
 EARLY_DEF_mup_pipe   ?= build/mup_pipe/orfs/results/asap7/mup_pipe/base/3_place.def

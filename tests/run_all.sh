@@ -28,10 +28,6 @@ steps=(
   gate-negative
 )
 
-# Coverage and mutation checks take most of an hour at both levels and run
-# in the whole sign-off (make signoff), not here
-export SIGNOFF_FUNCTION=lock,design,bench
-
 passed=0
 failed=0
 for step in "${steps[@]}"; do
