@@ -185,9 +185,13 @@ module mup_test_bus
   // ---------------------------------------------------------------------------
 
   logic [MACROS-1:0] fail;
+  logic              busy;
 
+  // The controller's busy is an OR of its run and drain state, so it is
+  // registered here to give each synchronizer a single flop to sample
   always_ff @(posedge clk) begin
     fail <= {shadow_mbist_fail, pipe_mbist_fail};
+    busy <= ctrl_busy;
   end
 
   // ---------------------------------------------------------------------------
@@ -202,7 +206,7 @@ module mup_test_bus
     .WIDTH (MACROS + 3)
   ) u_status_sync (
     .clk      (tck),
-    .async_in ({fail, ctrl_busy, core_in_reset, ctrl_done}),
+    .async_in ({fail, busy, core_in_reset, ctrl_done}),
     .sync_out (status_sync)
   );
 
