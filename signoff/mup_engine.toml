@@ -58,10 +58,35 @@ lib  = { slow = "build/mup_pipe/mup_pipe_slow.lib", fast = "build/mup_pipe/mup_p
 # -----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_pipe*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan chains are stitched after global placement, which joins each pipe's scan inputs to the chain before it; with scan_en low the pipes read no scan input"
+
+# -----------------------------------------------------------------------------
+# Clock and reset crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.done", "u_reset.top_release", "u_tap.mbist_start_toggle", "u_test_bus.fail", "u_test_bus.busy"]
+reason = "MBIST start and mode into core_clk, and done, busy, core-in-reset and the fail bits into tck, each bit from one flop through two; the fail bits are steady before done rises"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset.sync_first"]
+reason = "the core reset asserts asynchronously and is released through the top's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+reason = "the pipes' scan inputs reach only the scan multiplexers of their first flops, which select functional data while scan_en is low"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "the TAP reset clears the TAP's flops asynchronously, as the test access port standard allows, and is released with tck stopped or TMS high, so the TAP stays in Test-Logic-Reset"
 
 [[allow]]
 what   = "latch"
