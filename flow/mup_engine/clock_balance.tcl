@@ -84,7 +84,7 @@ proc remove_pad {name} {
 # On the routed database each pipe is brought within one pad of the top's
 # registers, by taking pads off nearest its tap or adding them there
 proc rebalance_pipes {pad_cell step} {
-  unset_dont_touch [get_cells u_pipe*_clock_*]
+  unset_dont_touch [get_cells {u_pipe*_clock_* top_clock_pad*}]
   set registers [mean_clock_arrival core_clk slow]
   foreach pin [get_pins u_pipe*/core_clk] {
     set name [get_name [get_cells -of_objects $pin]]
@@ -106,5 +106,35 @@ proc rebalance_pipes {pad_cell step} {
     puts [format "%s: flops %.1f ps against registers %.1f ps, %d pads removed, %d added" \
       $name [pipe_flops $name] $registers $removed $added]
   }
-  set_dont_touch [get_cells u_pipe*_clock_*]
+
+  # A pipe with no pad left may still stand late: one more pad at the root
+  # of the top's tree is kept where it brings the pipes closer to the top
+  set before [pipe_spread]
+  set roots {}
+  foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
+    if {![string match clock_spine_* [[$iterm getInst] getName]]} {
+      lappend roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set pad [insert_buffer -buffer_cell $pad_cell -load_pins $roots \
+    -buffer_name top_clock_pad -net_name top_clock_pad_net]
+  set after [pipe_spread]
+  if {$after < $before} {
+    puts [format "top registers: one pad added, pipes within %.1f ps of them, from %.1f ps" $after $before]
+  } else {
+    remove_pad [get_name $pad]
+    puts [format "top registers: no pad added, pipes within %.1f ps of them" $before]
+  }
+  set_dont_touch [get_cells {u_pipe*_clock_* top_clock_pad*}]
+}
+
+# The largest distance of a pipe's flops from the top's registers
+proc pipe_spread {} {
+  set registers [mean_clock_arrival core_clk slow]
+  set spread 0.0
+  foreach pin [get_pins u_pipe*/core_clk] {
+    set name [get_name [get_cells -of_objects $pin]]
+    set spread [expr {max($spread, abs([pipe_flops $name] - $registers))}]
+  }
+  return $spread
 }

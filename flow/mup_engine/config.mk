@@ -93,7 +93,9 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_AS
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/mup_engine/clock_split.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+# The hold delay on the pipes' input ports costs their setup at SS, so the
+# margin is only what the flow and sign-off differ by (run R10)
+export HOLD_SLACK_MARGIN      = 4
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 
