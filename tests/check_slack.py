@@ -4,8 +4,8 @@
 # =============================================================================
 
 """Fails on negative setup or hold slack in a flow timing report unless
-signoff/pending lists the level's slack, and on a report that is missing or
-unreadable."""
+signoff/pending lists the level's slack (LEVEL:slack, or flow_slack_LEVEL),
+and on a report that is missing or unreadable."""
 
 import re
 import sys
@@ -39,7 +39,9 @@ for level in LEVELS:
                 failures += 1
                 continue
             slack = float(match.group(1))
-            listed = f"{level}:slack" in pending
+            # Sign-off's own slack item, or the flow's timing under a key of
+            # the project's where sign-off passes and the flow does not
+            listed = f"{level}:slack" in pending or f"flow_slack_{level}" in pending
             if slack < 0 and not listed:
                 print(f"FAIL  {level} {mode} {corner}: worst {kind} slack {slack} ps, not in signoff/pending")
                 failures += 1
