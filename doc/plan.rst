@@ -497,6 +497,10 @@ north edges come to about 11 um, because the 166.6 um shadow macros set the
 core's height and the pipes are shorter. ``u_pipe2`` and ``u_pipe3`` are mirrored (MY), so the control
 edges of ``u_pipe1`` and ``u_pipe2`` face the top slot.
 
+The outlines as routed are 177.174 x 150.12 um (26,597 um2) for the pipe and
+918.216 x 172.8 um (158,668 um2) for the engine. They become fixed at RTL
+freeze, which has not been declared (run R10).
+
 The top slot is 150 um wide, wider than the 100 um first planned. The top's
 cells take about 7,700 um2 as placed, and the 75 um of the slot beside the
 shadow macros holds them at about 60%. A 111 um slot left them only 35 um, so
@@ -645,10 +649,20 @@ so each side takes half a cycle. Table 12 gives the pipe's budgets.
 -----------------------
 
 The clock enters at the southwest corner and runs east in the south strip as a
-spine on M6 with a double-width rule. It taps each pipe's clock pin (south edge,
-mid-width) and the top slot, and the nearer taps are padded to match
+spine with a double-width, double-spacing rule on M4 to M7. It taps each pipe's
+clock pin (south edge, mid-width), and the nearer taps are padded to match
 ``u_pipe3``. The top's own registers are balanced to the pipes' flop arrival,
-that is the pin arrival plus the latency in the pipe's timing model. Table 13
+that is the pin arrival plus the latency in the pipe's timing model.
+
+As built, a BUFx12f drives each 70 um segment of the spine, a BUFx6f tap
+drives each pipe's pin, and the pads are BUFx2 cells between the spine and a
+tap. The top's own tree hangs on the clock port's net beside the spine, with
+its pads at its root. Pads are set after the tree by placement estimates and
+set again in the ECO stage by the routed extraction, each pipe to within one
+pad (15 ps) of the top's registers. In run R10 ``u_pipe3``, which has no
+pad, stood 24 ps after the top's registers by the flow's extraction, and its
+clock pin 14 to 22 ps after the other pipes' by flat timing; the port paths
+into it hold the last misses. Table 13
 gives the budgets. The insertion delay through the hierarchy is 340 + 280 =
 620 ps against the limit of 650 ps. Two flops in different pipes see at most
 40 + 60 = 100 ps of skew, and a top register against a pipe flop at most

@@ -126,6 +126,16 @@ from sign-off's slack check with its own extraction. Table 1 lists the runs.
      - 69 (pipe)
      - 0 (router)
      - see record
+   * - R10
+     - pipe, engine
+     - 5088a78
+     - routed, ECO, GDS, whole sign-off
+     - engine -11.7 (func, sign-off); pipe +9.0
+     - -12 (func, sign-off)
+     - engine +8.5 at FF (sign-off); pipe +13.6
+     - 69 (pipe), 699 (engine)
+     - 0 (router)
+     - see record
 
 R02 and R03 were made from RTL with the staging-register fault and are
 superseded by R04. R06 records the testbench runs and the mutation check,
@@ -134,3 +144,7 @@ which have no layout figures.
 Area is the flow's design area, standard cells and macros (for the engine,
 the four pipes as blocks). Each record gives the specification's utilization
 beside it.
+
+``signoff.csv`` in this folder holds the main figures of each level's last
+whole sign-off run. Sign-off writes it with ``--record`` and compares later
+runs against it, and it is committed as written.
