@@ -89,7 +89,8 @@
       "+test=tap",
       "+test=inflight"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": ["MUP_CHECKS"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/mup_ref_pkg.sv",

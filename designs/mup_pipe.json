@@ -78,7 +78,8 @@
       "+test=inflight"
     ],
     "instance": "dut.u_pipe0",
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": ["MUP_CHECKS"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/mup_ref_pkg.sv",

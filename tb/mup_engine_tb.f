@@ -6,6 +6,9 @@
 // RTL, packages first
 // -----------------------------------------------------------------------------
 
+// Simulation checks in the RTL (see the Checks sections)
++define+MUP_CHECKS
+
 rtl/common/mup_pkg.sv
 rtl/common/mup_crc_pkg.sv
 rtl/common/mup_clock_gate.sv

@@ -425,10 +425,23 @@ module mup_lane
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Simulation checks, compiled with MUP_CHECKS alone (the benches define it).
+  // They start once a reset has been seen: before it, the registers hold
+  // their power-up values, and the pipe's reset arrives through the top's
+  // synchronizer stages several cycles after the clock starts.
+`ifdef MUP_CHECKS
+  logic chk_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      chk_reset_seen <= 1'b1;
+  end
+
   // Lookup result meets its descriptor in stage 7
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lr_valid == (desc_valid && desc_candidate));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) lr_valid == (desc_valid && desc_candidate));
 
   // Builder output meets its head beat in stage 9
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) build_valid == (beat_valid && beat_sop));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) build_valid == (beat_valid && beat_sop));
+`endif
 
 endmodule

@@ -555,12 +555,25 @@ module mup_lane_rx
   // Checks
   // ---------------------------------------------------------------------------
 
-  // An accepted head waits at most two cycles, stalls aside
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pop && front_sop) |-> front_age <= 2'd2);
+  // Simulation checks, compiled with MUP_CHECKS alone (the benches define it).
+  // They start once a reset has been seen: before it, the registers hold
+  // their power-up values, and the pipe's reset arrives through the top's
+  // synchronizer stages several cycles after the clock starts.
+`ifdef MUP_CHECKS
+  logic chk_reset_seen = 1'b0;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_count_next <= 2'd2);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ack_valid && ack_count == 3'(ACK_DEPTH)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ack_take && outstanding == 3'd0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(cmd_valid && cmd_free == 2'd0));
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      chk_reset_seen <= 1'b1;
+  end
+
+  // An accepted head waits at most two cycles, stalls aside
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) (pop && front_sop) |-> front_age <= 2'd2);
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) skid_count_next <= 2'd2);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) !(ack_valid && ack_count == 3'(ACK_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) !(ack_take && outstanding == 3'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) !(cmd_valid && cmd_free == 2'd0));
+`endif
 
 endmodule

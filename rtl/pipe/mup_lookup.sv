@@ -792,7 +792,20 @@ module mup_lookup
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lk_valid |-> !stall);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tw_go |-> tw_free);
+  // Simulation checks, compiled with MUP_CHECKS alone (the benches define it).
+  // They start once a reset has been seen: before it, the registers hold
+  // their power-up values, and the pipe's reset arrives through the top's
+  // synchronizer stages several cycles after the clock starts.
+`ifdef MUP_CHECKS
+  logic chk_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      chk_reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) lk_valid |-> !stall);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) tw_go |-> tw_free);
+`endif
 
 endmodule

@@ -158,8 +158,21 @@ module mup_table_ctrl
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Simulation checks, compiled with MUP_CHECKS alone (the benches define it).
+  // They start once a reset has been seen: before it, the registers hold
+  // their power-up values, and the pipe's reset arrives through the top's
+  // synchronizer stages several cycles after the clock starts.
+`ifdef MUP_CHECKS
+  logic chk_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      chk_reset_seen <= 1'b1;
+  end
+
   // The staging register is the write data, so the next command's words
   // must wait for the previous completion.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tbl_wr_valid |-> !pending);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) tbl_wr_valid |-> !pending);
+`endif
 
 endmodule
