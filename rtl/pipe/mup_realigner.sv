@@ -255,11 +255,21 @@ module mup_realigner
   end
 
   // Admission keeps the slot after a growing packet free for its extra beat.
-  always_ff @(posedge clk) begin
-    if (rst_n && !stall) begin
-      assert (!(extra_q && pending_q));
-    end
+  // A simulation check, compiled with MUP_CHECKS alone (the benches define
+  // it), from the first reset on: before it, the registers hold their
+  // power-up values, and the pipe's reset arrives through the top's
+  // synchronizer stages several cycles after the clock starts.
+`ifdef MUP_CHECKS
+  logic chk_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      chk_reset_seen <= 1'b1;
   end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen)
+                   !stall |-> !(extra_q && pending_q));
+`endif
 
   // ---------------------------------------------------------------------------
   // Byte merge
