@@ -5,8 +5,10 @@
 # Environment: ROUTED_DB, OUT_DB, SPEF (the final extraction of that routing),
 # LEVEL_SDC, MACRO_LIBS (a "slow fast" pair of lists of the macros' and
 # blocks' views), FILL_CELLS, REPORTS, and PIPE_VIEW_DIR at the engine;
-# optional ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_SETUP_AGAIN and
-# ECO_HOOK.
+# optional ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_SETUP_AGAIN,
+# ECO_HOOK, ECO_DONT_USE (cell patterns barred from the setup repair, as in
+# the flow's own stages) and ECO_HOLD_CELLS (patterns among them that the
+# hold repair may still use).
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 
@@ -71,9 +73,34 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
   source $::env(ECO_HOOK)
 }
+# The flow's barred cells stay barred in setup repair: without the list, the
+# engine's repair once made a port's input buffer a delay cell (tx3_ready
+# into u_pipe3, run R10). Hold repair may use the delay cells among them.
+proc eco_cells {patterns} {
+  set cells {}
+  foreach pattern $patterns {
+    set cells [concat $cells [get_lib_cells -quiet */$pattern]]
+  }
+  return $cells
+}
+set dont_use  [expr {[info exists ::env(ECO_DONT_USE)] ? [eco_cells $::env(ECO_DONT_USE)] : {}}]
+set hold_only [expr {[info exists ::env(ECO_HOLD_CELLS)] ? [eco_cells $::env(ECO_HOLD_CELLS)] : {}}]
+if {[info exists ::env(ECO_DONT_USE)] && ![llength $dont_use]} {
+  error "eco: ECO_DONT_USE matches no cell"
+}
+if {[llength $dont_use]} {
+  set_dont_use $dont_use
+  puts "eco: [llength $dont_use] cells barred from setup repair"
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+if {[llength $hold_only]} {
+  unset_dont_use $hold_only
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_only]} {
+  set_dont_use $hold_only
+}
 if {[info exists ::env(ECO_SETUP_AGAIN)] && $::env(ECO_SETUP_AGAIN)} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }

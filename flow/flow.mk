@@ -151,8 +151,10 @@ route-engine: $(mup_engine_WORK)/handoff.stamp
 	$(mup_engine_FLOW) NUM_CORES=$(ROUTE_CORES) route > $(ENGINE_DIR)/route.log 2>&1 || (tail -30 $(ENGINE_DIR)/route.log; exit 1)
 
 # The engine's ECO repairs setup with a wider margin, with the router's own
-# settings, and again after the hold buffers, whose margin is narrow
-ENGINE_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_AGAIN=1 ECO_HOOK=$(PNR_ECO_HOOK)
+# settings, and again after the hold buffers, whose margin is narrow. Its
+# setup repair keeps to the flow's cells; hold repair may use delay cells.
+ENGINE_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_AGAIN=1 ECO_HOOK=$(PNR_ECO_HOOK) \
+                      ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_HOLD_CELLS="HB*xp67_ASAP7*"
 
 # The ECO stage starts again from the routed and filled database whenever
 # its own scripts change
