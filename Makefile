@@ -79,10 +79,13 @@ EARLY_DEF_mup_pipe   ?= build/mup_pipe/orfs/results/asap7/mup_pipe/base/3_place.
 EARLY_DEF_mup_engine ?= build/mup_engine/orfs/results/asap7/mup_engine/base/3_place.def
 
 signoff-early:
-	$(SIGNOFF) run signoff/mup_pipe.toml --early $(EARLY_DEF_mup_pipe) --out build/signoff/early_mup_pipe \
-	  > build/signoff_early_mup_pipe.log 2>&1; status=$$?; tail -4 build/signoff_early_mup_pipe.log; exit $$status
+	@$(SIGNOFF) run signoff/mup_pipe.toml --early $(EARLY_DEF_mup_pipe) --out build/signoff/early_mup_pipe \
+	  > build/signoff_early_mup_pipe.log 2>&1 & pipe=$$!; \
 	$(SIGNOFF) run signoff/mup_engine.toml --early $(EARLY_DEF_mup_engine) --out build/signoff/early_mup_engine \
-	  > build/signoff_early_mup_engine.log 2>&1; status=$$?; tail -4 build/signoff_early_mup_engine.log; exit $$status
+	  > build/signoff_early_mup_engine.log 2>&1 & engine=$$!; \
+	wait $$pipe; pipe_status=$$?; wait $$engine; engine_status=$$?; \
+	tail -4 build/signoff_early_mup_pipe.log; tail -4 build/signoff_early_mup_engine.log; \
+	[ $$pipe_status -eq 0 ] && [ $$engine_status -eq 0 ]
 
 # -----------------------------------------------------------------------------
 # Documents

@@ -1,47 +1,63 @@
 #!/usr/bin/env bash
 # =============================================================================
-# run_all.sh            Every CI check in order, with a closing count
+# run_all.sh            Every CI check, in three lanes, with a closing count
 # =============================================================================
 
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.result
 
-# Each step is a make target. A step that fails is reported and the rest
-# still run, so one landing shows every miss; a step whose inputs failed
-# fails too, since its make target cannot build them.
-steps=(
-  check-docs
-  unit
-  signoff-function
-  synth-pipe
-  final-pipe
-  abstract-pipe
-  synth-engine
-  final-engine
-  check-slack
-  signoff-early
-  check-floorplan
-  check-routed
-  equiv
-  gate
-  gate-negative
-)
+# Each step is a make target. A step that fails is reported and the rest of
+# its lane still runs, so one landing shows every miss; a step whose inputs
+# failed fails too, since its make target cannot build them.
+#
+# Lanes run side by side: the function checks need only the sources; the
+# layout lane builds both levels to GDS and then splits in two, the early
+# constraint checks beside the checks of the routed layouts.
+lane_function=(check-docs unit signoff-function)
+lane_layout=(synth-pipe final-pipe abstract-pipe synth-engine final-engine)
+lane_early=(signoff-early)
+lane_routed=(check-slack check-floorplan check-routed equiv gate gate-negative)
 
-passed=0
-failed=0
-for step in "${steps[@]}"; do
+run_step() {
+  local step=$1 start result
   start=$(date +%s)
   if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
     result=pass
-    passed=$((passed + 1))
   else
     result=FAIL
-    failed=$((failed + 1))
-    tail -15 "build/ci/$step.log" | sed 's/^/    /'
   fi
-  echo "$step: $result ($(( $(date +%s) - start )) s)"
-done
+  echo "$step: $result ($(( $(date +%s) - start )) s)" | tee "build/ci/$step.result"
+  if [ "$result" = FAIL ]; then
+    tail -15 "build/ci/$step.log" | sed "s/^/    $step: /"
+  fi
+}
 
+run_lane() {
+  local step
+  for step in "$@"; do
+    run_step "$step"
+  done
+}
+
+run_lane "${lane_function[@]}" &
+function_lane=$!
+run_lane "${lane_layout[@]}"
+run_lane "${lane_early[@]}" &
+early_lane=$!
+run_lane "${lane_routed[@]}"
+wait "$function_lane" "$early_lane"
+
+# Every step must have left its result; a missing one counts as failed
+passed=0
+failed=0
+for step in "${lane_function[@]}" "${lane_layout[@]}" "${lane_early[@]}" "${lane_routed[@]}"; do
+  if grep -q "^$step: pass " "build/ci/$step.result" 2> /dev/null; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
