@@ -108,16 +108,8 @@ proc rebalance_pipes {pad_cell step} {
   }
 
   # A pipe with no pad left may still stand late: one more pad at the root
-  # of the top's tree is kept where it brings the pipes closer to the top.
-  # It adds a pad's delay to the insertion through the hierarchy, so it is
-  # tried only where a pipe stands more than one pad from the registers (run
-  # R11: kept for 0.1 ps of spread, it took the latest register to 657.5 ps)
+  # of the top's tree is kept where it brings the pipes closer to the top
   set before [pipe_spread]
-  if {$before <= $step} {
-    puts [format "top registers: no pad tried, pipes within %.1f ps of them" $before]
-    set_dont_touch [get_cells {u_pipe*_clock_* top_clock_pad*}]
-    return
-  }
   set roots {}
   foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
     if {![string match clock_spine_* [[$iterm getInst] getName]]} {
