@@ -21,6 +21,8 @@ mup_engine,wire_length_um,584478
 mup_pipe,bench_cycles,4956
 mup_pipe,bench_lane_latency_max_cycles,15
 mup_pipe,bench_mbist_cycles,21582
+mup_pipe,bench_mbist_done_ns,16852
+mup_pipe,bench_mbist_start_ns,1610
 mup_pipe,bench_tx_beats_per_cycle_pct,99.22
 mup_pipe,cell_area_um2,12158
 mup_pipe,core_area_um2,25517
