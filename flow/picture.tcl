@@ -21,5 +21,12 @@ if {[info exists ::env(EXTRA_LEF)]} {
 read_def $::env(LAYOUT_DEF)
 
 # About 1,000 pixels wide
+# The engine's M8 and M9 straps cover nearly the whole die, so the picture
+# leaves those layers and their vias out
+set hidden {}
+foreach layer {V7 M8 V8 M9} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 1000.0}] $::env(PICTURE)
+save_image -resolution [expr {$width / 1000.0}] {*}$hidden $::env(PICTURE)
