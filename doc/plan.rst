@@ -52,6 +52,12 @@ engine.
 Every port, packet format, command and status named here is defined to the bit
 in Tumen-MUP Engine Interface. This document gives the structure behind them.
 
+The RTL is frozen from run R11 on, at the sources of commit ed5b74f, whose
+last changes only gated the pipe's simulation checks on a reset having been
+seen (section 6.2). A later RTL change needs a reason from a report, a review
+or a failing test, and its commit names it. The outlines of section 8.1 are
+fixed with it.
+
 2 Function
 ==========
 
@@ -390,6 +396,11 @@ high. Sixteen cycles exceed the reset's trip to the pipes and the return of
 ``core_rst_done``, so a short or repeated pulse can never release the top
 against a stale ``core_rst_done``.
 
+Until the reset has come through these stages, a pipe's registers hold their
+power-up values. The assertions in the pipe's RTL, which only simulation
+compiles (under ``MUP_CHECKS``, which the benches define), therefore start
+once their module has seen its reset.
+
 A core reset alone discards everything in flight. Lanes close and
 ``rx*_ready`` falls, packets partly received are dropped, a packet partly sent
 stops without its eop beat, queued commands and the command in the sequencer
@@ -497,9 +508,10 @@ north edges come to about 11 um, because the 166.6 um shadow macros set the
 core's height and the pipes are shorter. ``u_pipe2`` and ``u_pipe3`` are mirrored (MY), so the control
 edges of ``u_pipe1`` and ``u_pipe2`` face the top slot.
 
-The outlines as routed are 177.174 x 150.12 um (26,597 um2) for the pipe and
-918.216 x 172.8 um (158,668 um2) for the engine. They become fixed at RTL
-freeze, which has not been declared (run R10).
+The outlines are fixed at RTL freeze, declared with run R11: 177.174 x
+150.12 um (26,597 um2) for the pipe and 918.216 x 172.8 um (158,668 um2) for
+the engine. The pipe's outline came from 63% utilization at its first
+placement and reads 66.8% as routed (run R10).
 
 The top slot is 150 um wide, wider than the 100 um first planned. The top's
 cells take about 7,700 um2 as placed, and the 75 um of the slot beside the
@@ -578,8 +590,14 @@ and reset buses have a flop at both ends.
 
 Bumps sit on a 50 um grid across the die, VDD and VSS alternating, so each
 rail has half the bumps. Each bump enters the analysis as points on the M9
-straps under its pad. The top grid uses M7 to M9 with wide M8 and M9 straps
-every 25 um and joins each pipe's M6 supply pins from M7.
+straps under its pad. The top grid uses M7 to M9. M8 and M9 straps are
+1.8 um wide, VDD and VSS alternating every 2.8 um, the kit's widest straps
+at its closest spacing, so that about three straps of each rail lie under a
+pad. Over each pipe the top lays its own M7 grid, a VDD and VSS pair every
+1.344 um, which joins the pipe's M6 supply pins; its VDD strap stands on the
+pipe's centre line, where the drop analysis draws the pipe's current from
+the middle of each M6 pin. With 1.6 um M8 and M9 straps every 25 um and M7
+every 10.8 um over the pipes the engine's drop was 10.0% (run R10).
 
 The static drop limit is 3% per rail at 1.25 times the peak load. Static drop
 scales with current, so the limit at the peak workload's power is

@@ -136,6 +136,16 @@ from sign-off's slack check with its own extraction. Table 1 lists the runs.
      - 69 (pipe), 699 (engine)
      - 0 (router)
      - see record
+   * - R11
+     - pipe, engine
+     - ed5b74f
+     - routed, ECO, GDS, whole sign-off
+     - engine +5.7 (func, sign-off); pipe +9.0
+     - 0 (func, sign-off)
+     - engine +5.9 at FF (sign-off); pipe +13.6
+     - 69 (pipe), 481 (engine)
+     - 0 (router)
+     - see record
 
 R02 and R03 were made from RTL with the staging-register fault and are
 superseded by R04. R06 records the testbench runs and the mutation check,

@@ -5,19 +5,19 @@ mup_engine,bench_mbist_cycles,21582
 mup_engine,bench_mbist_done_ns,16852
 mup_engine,bench_mbist_start_ns,1610
 mup_engine,bench_tx_beats_per_cycle_pct,99.22
-mup_engine,cell_area_um2,7130.77
+mup_engine,cell_area_um2,6826.56
 mup_engine,core_area_um2,156316
 mup_engine,die_area_um2,158668
 mup_engine,excepted_endpoints,10914
 mup_engine,exceptions,30
-mup_engine,hold_slack_ns,0.008542
+mup_engine,hold_slack_ns,0.005899
 mup_engine,max_delays_ns,18.678
 mup_engine,period_ns,0.678
-mup_engine,power_mw,317.443
-mup_engine,setup_slack_ns,-0.011683
+mup_engine,power_mw,317.596
+mup_engine,setup_slack_ns,0.005674
 mup_engine,synth_cells,23725
 mup_engine,timed_endpoints,96187
-mup_engine,wire_length_um,584478
+mup_engine,wire_length_um,585124
 mup_pipe,bench_cycles,4956
 mup_pipe,bench_lane_latency_max_cycles,15
 mup_pipe,bench_mbist_cycles,21582
