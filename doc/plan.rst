@@ -679,8 +679,9 @@ its pads at its root. Pads are set after the tree by placement estimates and
 set again in the ECO stage by the routed extraction, each pipe to within one
 pad (15 ps) of the top's registers. In run R10 ``u_pipe3``, which has no
 pad, stood 24 ps after the top's registers by the flow's extraction, and its
-clock pin 14 to 22 ps after the other pipes' by flat timing; the port paths
-into it hold the last misses. Table 13
+clock pin 14 to 22 ps after the other pipes' by flat timing. In run R11 the
+four pins stand within 5.7 ps of each other (314.5 to 320.2 ps), and the
+latest top register at 657.5 ps, over the insertion limit below. Table 13
 gives the budgets. The insertion delay through the hierarchy is 340 + 280 =
 620 ps against the limit of 650 ps. Two flops in different pipes see at most
 40 + 60 = 100 ps of skew, and a top register against a pipe flop at most
