@@ -18,6 +18,13 @@ the pipe's run was still going, its slack check alone on build B, and then
 the whole run on A with ``--record`` (-j 10). The MBIST drop runs, the level
 checks and the gate-level runs ran on A.
 
+A clean build of commit 339d046 in a fresh clone, with an empty
+environment (``make synth-pipe final-pipe abstract-pipe synth-engine
+final-engine``, 24 minutes), gave both levels' netlists, DEF, SPEF and SDC
+and the pipe's LEF and Liberty file for file the same as the signed-off
+ones; the GDS files differ only in the dates of their library and structure
+records.
+
 Engine builds, each from synthesis:
 
 - A: the new grid (dbd0104), the ECO's setup repair held to the flow's
