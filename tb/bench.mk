@@ -9,7 +9,7 @@ BENCH_SEED   ?= 1
 BENCH_PERIOD ?= 0.678
 BENCH_RUNS   := workload mbist mbist_fault resets config ecc backpressure onebeat \
                 families tap inflight
-BENCH_MISSES := writeback_queue
+BENCH_MISSES := writeback_queue command_ready
 VERILATOR    ?= verilator
 
 # Kit cells that the RTL instantiates (the clock gate), for local runs
@@ -25,7 +25,7 @@ bench: $(addprefix bench-run-,$(BENCH_RUNS))
 
 $(addprefix bench-run-,$(BENCH_RUNS)): bench-run-%:
 	@mkdir -p $(BENCH_DIR)
-	@$(SIM) -f $(BENCH_LIST) $(BENCH_CELLS) --top $(BENCH_TOP) +test=$* --seed $(BENCH_SEED) \
+	@$(SIM) -f $(BENCH_LIST) $(BENCH_CELLS) --top $(BENCH_TOP) +test=$* +seed=$(BENCH_SEED) --seed $(BENCH_SEED) \
 	    +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1 \
 	    || (tail -20 $(BENCH_DIR)/$*.log; echo "bench $*: simulator failed"; exit 1)
 	@grep '^BENCH ' $(BENCH_DIR)/$*.log | tail -1 | grep -qx 'BENCH PASS' \
@@ -42,7 +42,7 @@ bench-misses:
 	@mkdir -p $(BENCH_DIR)
 	@passed=0; \
 	for run in $(BENCH_MISSES); do \
-	    $(SIM) -f $(BENCH_LIST) $(BENCH_CELLS) --top $(BENCH_TOP) +test=$$run --seed $(BENCH_SEED) \
+	    $(SIM) -f $(BENCH_LIST) $(BENCH_CELLS) --top $(BENCH_TOP) +test=$$run +seed=$(BENCH_SEED) --seed $(BENCH_SEED) \
 	        +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 	    if grep '^BENCH ' $(BENCH_DIR)/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
 	        echo "MISS $$run: now passes, take it off the list"; passed=1; \

@@ -62,6 +62,7 @@ package mup_bench_pkg;
     command_t    command;
     int          want_status = -1;   // sequencer status the test intends, or -1
     logic [7:0]  also_pass[$];       // extra accepted outcomes: unchanged with these statuses
+    int          ready_allowance = -1;  // rx_ready low cycles allowed to its acknowledgment, or -1
     bit          latency_check = 1;
     string       label;
     bench_expect expectation;        // set when its head is taken
@@ -111,6 +112,9 @@ package mup_bench_pkg;
     int       serial;
     longint   accept_cycle;
     bit       alone;               // no other command outstanding when taken
+    int       ready_allowance;
+    longint   ready_low_at_accept;
+    longint   rx_beats_at_accept;
   endclass
 
   // ===========================================================================
@@ -151,6 +155,9 @@ package mup_bench_pkg;
     // statistics
     longint       rx_beats;
     longint       tx_beats;
+    longint       ready_low;         // sampled edges with rx_ready not 1
+    int           ready_windows;
+    int           ready_low_worst;
     longint       window_tx_beats;
     int           packets_out;
     int           acks_out;
@@ -318,6 +325,9 @@ package mup_bench_pkg;
         c.serial       = f.serial;
         c.accept_cycle = edge_cycle;
         c.alone        = 1;
+        c.ready_allowance     = f.ready_allowance;
+        c.ready_low_at_accept = lanes[l].ready_low;
+        c.rx_beats_at_accept  = lanes[l].rx_beats;
         foreach (lanes[k])
           foreach (lanes[k].commands[j]) begin
             c.alone                    = 0;
@@ -464,6 +474,8 @@ package mup_bench_pkg;
           fail($sformatf("lane %0d: acknowledgment of command %0d (op %0d tag %04x): want status %0d, %s side %016x",
                          l, c.serial, c.command.op, c.command.tag, result,
                          difference(want, ln.assembly), ln.assembly_side));
+        if (c.ready_allowance >= 0)
+          check_ready_window(l, c);
         return;
       end
 
@@ -499,6 +511,29 @@ package mup_bench_pkg;
       end
     endfunction
 
+    // rx_ready low edges from a command head's acceptance to its
+    // acknowledgment's head. Every edge with rx_ready high must also have
+    // taken a beat, else the stream paused and the count says nothing.
+    function void check_ready_window(int l, bench_command c);
+      bench_lane ln;
+      longint    edges;
+      longint    low;
+      longint    taken;
+      ln    = lanes[l];
+      edges = ln.assembly_head - c.accept_cycle;
+      low   = ln.ready_low - c.ready_low_at_accept;
+      taken = ln.rx_beats - c.rx_beats_at_accept - 1;
+      ln.ready_windows++;
+      if (low > ln.ready_low_worst)
+        ln.ready_low_worst = int'(low);
+      if (taken + low != edges)
+        fail($sformatf("lane %0d: stream paused while command %0d waited: %0d beats taken on %0d edges with rx_ready high",
+                       l, c.serial, taken, edges - low));
+      else if (low > c.ready_allowance)
+        fail($sformatf("lane %0d: rx_ready low on %0d of %0d edges from command %0d (op %0d) at cycle %0d to its acknowledgment, %0d allowed",
+                       l, low, edges, c.serial, c.command.op, c.accept_cycle, c.ready_allowance));
+    endfunction
+
     function bit all_idle();
       for (int l = 0; l < LANE_COUNT; l++)
         if (!lanes[l].idle())
@@ -519,12 +554,13 @@ package mup_bench_pkg;
       lanes[l].push(f);
     endfunction
 
-    function void send_command(int l, command_t c, int want, int tci = -1);
+    function void send_command(int l, command_t c, int want, int tci = -1, int ready_allowance = -1);
       bench_frame f;
-      f             = data_frame(config_frame(tci, c), $sformatf("command op %0d", c.op));
-      f.is_command  = 1;
-      f.command     = c;
-      f.want_status = want;
+      f                 = data_frame(config_frame(tci, c), $sformatf("command op %0d", c.op));
+      f.is_command      = 1;
+      f.command         = c;
+      f.want_status     = want;
+      f.ready_allowance = ready_allowance;
       lanes[l].push(f);
     endfunction
 
@@ -656,7 +692,7 @@ package mup_bench_pkg;
     // classes, 3 one-beat downlink to IPv4 peers, 4 one-beat downlink to IPv6
     // peers, 5 one-beat mix of both families and uplink, 6 three-beat SRH
     // downlink with misses, 7 pass frames, 8 to 13 the smallest translated
-    // frame of each kind (minimum_frame)
+    // frame of each kind (minimum_frame), 14 one-beat pass frames
     function void refill(int l);
       while (traffic_style[l] != 0 && lanes[l].send_queue.size() < 2)
         lanes[l].push(make_traffic(l, traffic_style[l]));
@@ -698,6 +734,7 @@ package mup_bench_pkg;
         end
         7: return data_frame(pass_bytes(random.range(60, 200), 16'h0806), "pass");
         8, 9, 10, 11, 12, 13: return minimum_frame(l, style - 8);
+        14: return data_frame(pass_bytes(random.range(60, 64), 16'h0806), "pass");
         default: return mixed_frame(l);
       endcase
     endfunction

@@ -288,6 +288,8 @@ module mup_engine_tb;
     longint    edge_cycle;
     ln         = env.lanes[l];
     edge_cycle = cycle + 1;
+    if (rx_ready[l] !== 1'b1)
+      ln.ready_low++;
     if (env.checking) begin
       if ($isunknown(rx_ready[l]))
         env.port_fail(l, "rx_ready unknown");
@@ -2120,6 +2122,130 @@ module mup_engine_tb;
   endtask
 
   // ===========================================================================
+  // Run: command_ready
+  // ===========================================================================
+
+  // Sends each lane's commands in order, each one 4 to 24 cycles after the
+  // acknowledgment of the one before it has left
+  task automatic paced_commands(command_t list[LANE_COUNT][$], int want[LANE_COUNT][$],
+                                int allowed[LANE_COUNT][$]);
+    int     next[LANE_COUNT];
+    int     acks[LANE_COUNT];
+    bit     waiting[LANE_COUNT];
+    longint due[LANE_COUNT];
+    longint sent[LANE_COUNT];
+    bit     busy;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      next[l]    = 0;
+      waiting[l] = 0;
+      due[l]     = cycle + env.random.range(4, 24);
+    end
+    do begin
+      busy = 0;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if (waiting[l] && env.lanes[l].acks_out != acks[l]) begin
+          waiting[l] = 0;
+          due[l]     = cycle + env.random.range(4, 24);
+        end else if (waiting[l] && cycle - sent[l] > 400) begin
+          env.fail($sformatf("command_ready: lane %0d has no acknowledgment 400 cycles after its command",
+                             l));
+          waiting[l] = 0;
+          next[l]    = list[l].size();
+        end
+        if (!waiting[l] && next[l] < list[l].size() && cycle >= due[l]) begin
+          acks[l] = env.lanes[l].acks_out;
+          env.send_command(l, list[l][next[l]], want[l][next[l]], -1, allowed[l][next[l]]);
+          next[l]++;
+          waiting[l] = 1;
+          sent[l]    = cycle;
+        end
+        busy |= waiting[l] || next[l] < list[l].size();
+      end
+      @(negedge core_clk);
+    end while (busy);
+  endtask
+
+  // One-beat pass frames at full rate on every lane, with single commands
+  // in between. From a command head's acceptance to its acknowledgment's
+  // head, rx_ready may be low only on the cycle before each slot that
+  // admission keeps: one for each table write applied in the lane's pipe
+  // and one for the acknowledgment beat. Nothing else that lowers rx_ready
+  // occurs: no frame gains a beat, tx_ready stays high, no word is upset
+  // (no write-back) and the lane never holds a second command. The allowance
+  // is therefore 3 for an add or delete (two entry writes), 1 for a
+  // refused command (no write) and 2 for a path row or source write (one
+  // write in each pipe). Session commands name the sender's own pipe, so
+  // only its own writes reach it, and the all-pipe writes go one lane at a
+  // time.
+  task automatic run_command_ready();
+    localparam int SESSION_WRITES = 2;
+    command_t     list[LANE_COUNT][$];
+    int           want[LANE_COUNT][$];
+    int           allowed[LANE_COUNT][$];
+    bench_session first;
+    bench_session second;
+    command_t     c;
+
+    start_engine();
+    base_config(1);
+    env.latency_enforced = 1;
+    env.gapless          = 1;
+    env.traffic(14);
+    wait_cycles(64);
+
+    // session commands on every lane at once
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      first  = env.plan_session(pipe_of(l), env.random.below(8));
+      second = env.plan_session(pipe_of(l), env.random.below(8));
+      list[l].push_back(add_command(first, env.tag()));
+      want[l].push_back(SQ_OK);
+      allowed[l].push_back(SESSION_WRITES + 1);
+      list[l].push_back(add_command(second, env.tag()));
+      want[l].push_back(SQ_OK);
+      allowed[l].push_back(SESSION_WRITES + 1);
+      list[l].push_back(delete_command(first, env.tag()));
+      want[l].push_back(SQ_OK);
+      allowed[l].push_back(SESSION_WRITES + 1);
+      list[l].push_back(delete_command(first, env.tag()));
+      want[l].push_back(SQ_NOT_FOUND);
+      allowed[l].push_back(1);
+      c    = add_command(second, env.tag());
+      c.op = 8'd7;
+      list[l].push_back(c);
+      want[l].push_back(SQ_BAD);
+      allowed[l].push_back(1);
+      list[l].push_back(delete_command(second, env.tag()));
+      want[l].push_back(SQ_OK);
+      allowed[l].push_back(SESSION_WRITES + 1);
+    end
+    paced_commands(list, want, allowed);
+
+    // path row and source writes, one lane at a time
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      for (int k = 0; k < LANE_COUNT; k++) begin
+        list[k].delete();
+        want[k].delete();
+        allowed[k].delete();
+      end
+      env.plan_row(48 + l, l % 2);
+      list[l].push_back(env.row_command(48 + l));
+      want[l].push_back(SQ_OK);
+      allowed[l].push_back(2);
+      list[l].push_back(source_command(32'hC633_6401, {16'h2001, 16'h0db8, 16'h00aa, 80'h1},
+                                       env.tag()));
+      want[l].push_back(SQ_OK);
+      allowed[l].push_back(2);
+      paced_commands(list, want, allowed);
+    end
+
+    env.traffic(0);
+    wait_idle("command_ready drain");
+    for (int l = 0; l < LANE_COUNT; l++)
+      env.note($sformatf("command_ready: lane %0d, %0d commands, rx_ready low on at most %0d edges of a command",
+                         l, env.lanes[l].ready_windows, env.lanes[l].ready_low_worst));
+  endtask
+
+  // ===========================================================================
   // Run: inflight
   // ===========================================================================
 
@@ -2258,6 +2384,7 @@ module mup_engine_tb;
       "tap":          run_tap();
       "inflight":     run_inflight();
       "writeback_queue": run_writeback_queue();
+      "command_ready":   run_command_ready();
       default:        env.fail($sformatf("no run named %s", test_name));
     endcase
     wait_idle("end of run");
