@@ -497,15 +497,26 @@ module mup_lane_rx
   // Ready
   // ---------------------------------------------------------------------------
 
-  // rx_ready set now admits a beat two edges later, so every bound assumes that
-  // a beat already on its way is a growing last beat and a command head.
-  logic [2:0] slots_next;
-  logic [1:0] holds_next;
-  logic [1:0] config_heads;
-  logic       fits_latency;
-  logic       fits_skid;
-  logic       fits_command;
-  logic       fits_ack;
+  // rx_ready set now admits a beat two edges later, so the latency and skid
+  // bounds assume that a beat already on its way is a growing last beat. The
+  // command and acknowledgment bounds read that beat's class at the pins
+  // instead, so that one command waiting never lowers rx_ready.
+  logic [2:0]  slots_next;
+  logic [1:0]  holds_next;
+  logic [1:0]  config_heads;
+  logic        fits_latency;
+  logic        fits_skid;
+  logic [1:0]  fits_command;
+  logic [1:0]  fits_ack;
+  logic [1:0]  ready_next;
+  logic        arriving_config;
+  logic        arriving_command;
+
+  // Command head taken on this edge. The pins come late, so the class
+  // selects between two precomputed decisions at the end.
+  assign arriving_config  = (beat_word(rx_data, 12) == ETHERTYPE_CONFIG)
+                          | ((beat_word(rx_data, 12) == ETHERTYPE_VLAN) & (beat_word(rx_data, 16) == ETHERTYPE_CONFIG));
+  assign arriving_command = rx_valid & rx_ready & rx_sop & arriving_config;
 
   always_comb begin
     slots_next = {2'b0, extra_pending & stall} + {2'b0, pop_data & front_eop & front_extra}
@@ -540,14 +551,20 @@ module mup_lane_rx
 
   assign fits_latency = ({1'b0, slots_next} + {2'b0, rx_ready, 1'b0} + {2'b0, holds_next}) <= 4'd2;
   assign fits_skid    = ({1'b0, skid_count_next} + {2'b0, rx_ready}) <= 3'd1;
-  assign fits_command = ({1'b0, cmd_free}) >= ({2'b0, cmd_valid} + {1'b0, config_heads} + {2'b0, rx_ready} + 3'd1);
-  assign fits_ack     = ({1'b0, outstanding} + {2'b0, config_heads} + {3'b0, rx_ready}) < 4'(ACK_DEPTH);
+
+  // Index 0 without a command head on its way, index 1 with one
+  for (genvar arriving = 0; arriving < 2; arriving++) begin : g_fits
+    assign fits_command[arriving] = ({1'b0, cmd_free}) >= ({2'b0, cmd_valid} + {1'b0, config_heads} + 3'(arriving + 1));
+    assign fits_ack[arriving]     = ({1'b0, outstanding} + {2'b0, config_heads} + 4'(arriving)) < 4'(ACK_DEPTH);
+    assign ready_next[arriving]   = lanes_open & ~mbist_mode & fits_latency & fits_skid
+                                  & fits_command[arriving] & fits_ack[arriving];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_ready <= 1'b0;
     end else begin
-      rx_ready <= lanes_open & ~mbist_mode & fits_latency & fits_skid & fits_command & fits_ack;
+      rx_ready <= arriving_command ? ready_next[1] : ready_next[0];
     end
   end
 
