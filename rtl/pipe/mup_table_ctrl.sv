@@ -94,8 +94,22 @@ module mup_table_ctrl
 
   assign pending    = (tw_target != TARGET_NONE) | sweep;
   assign tw_go      = pending & (&tw_free);
-  assign tw_hold    = pending;
   assign last_sweep = sweep & (tw_index == 8'hFF);
+
+  // A write asks admission to hold a head only after two edges without a
+  // free one. Payload beats and gaps usually free an edge sooner, and a held
+  // head costs the lane an input slot.
+  logic [1:0] pending_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !pending || tw_go) begin
+      pending_age <= '0;
+    end else if (pending_age != 2'd2) begin
+      pending_age <= pending_age + 2'd1;
+    end
+  end
+
+  assign tw_hold = pending & (pending_age == 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
