@@ -87,7 +87,8 @@
       "+test=onebeat",
       "+test=families",
       "+test=tap",
-      "+test=inflight"
+      "+test=inflight",
+      "+test=writeback_queue"
     ],
     "timescale": "1ns/1ps",
     "defines": ["MUP_CHECKS"]

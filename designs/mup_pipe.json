@@ -75,7 +75,8 @@
       "+test=onebeat",
       "+test=families",
       "+test=tap",
-      "+test=inflight"
+      "+test=inflight",
+      "+test=writeback_queue"
     ],
     "instance": "dut.u_pipe0",
     "timescale": "1ns/1ps",

@@ -8,8 +8,8 @@ BENCH_DIR    := build/bench
 BENCH_SEED   ?= 1
 BENCH_PERIOD ?= 0.678
 BENCH_RUNS   := workload mbist mbist_fault resets config ecc backpressure onebeat \
-                families tap inflight command_ready
-BENCH_MISSES := writeback_queue
+                families tap inflight writeback_queue command_ready
+BENCH_MISSES :=
 VERILATOR    ?= verilator
 
 # Kit cells that the RTL instantiates (the clock gate), for local runs

@@ -303,6 +303,7 @@ module mup_lane
     .tw_code      (tw_code),
     .sweep        (sweep),
     .tw_free      (tw_free),
+    .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .mbist_mode   (mbist_mode),
     .mbist_valid  (mbist_valid),

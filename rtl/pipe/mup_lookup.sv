@@ -39,6 +39,7 @@ module mup_lookup
   input  logic         sweep,
   output logic         tw_free,
 
+  input  logic         scan_en,
   input  logic         scan_mode,
   input  logic         mbist_mode,
   input  logic         mbist_valid,
@@ -378,14 +379,12 @@ module mup_lookup
     end
   end
 
-  // Table write-back request, way 0 first
-  logic         table_back;
-  logic         fix_way;
-  logic [127:0] fix_word;
+  // Table write-back requests, one for each way
+  logic [1:0] table_back;
 
-  assign fix_way    = ~s5_fixed[0];
-  assign fix_word   = s5_fixed[0] ? s5_word[0] : s5_word[1];
-  assign table_back = ~stall & s5_valid & (|s5_fixed) & ~s5_written[fix_way];
+  for (genvar w = 0; w < 2; w++) begin : g_table_back
+    assign table_back[w] = ~stall & s5_valid & s5_fixed[w] & ~s5_written[w];
+  end
 
   // ===========================================================================
   // Stage 6: row read
@@ -574,53 +573,90 @@ module mup_lookup
   // Write-back and macro ports
   // ===========================================================================
 
-  logic         wb_valid;
-  logic [1:0]   wb_target;
-  logic         wb_way;
-  logic [7:0]   wb_index;
-  logic [255:0] wb_word;
-  logic [1:0]   back_up;
-  logic [1:0]   back_down;
-  logic         back_path;
-  logic [1:0]   back_go_up;
-  logic [1:0]   back_go_down;
-  logic         back_go_path;
-
-  mup_write_back u_write_back (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .mbist_mode     (mbist_mode),
-    .tw_go          (tw_go),
-    .tw_target      (tw_target),
-    .tw_way         (tw_way),
-    .tw_index       (tw_index),
-    .sweep          (sweep),
-    .table_request  (table_back),
-    .table_targeted (s5_targeted[fix_way]),
-    .table_target   (s5_dir ? TARGET_DOWNLINK : TARGET_UPLINK),
-    .table_way      (fix_way),
-    .table_index    (s5_index[fix_way]),
-    .table_word     (fix_word),
-    .path_request   (path_back),
-    .path_targeted  (s7_targeted),
-    .path_row       (s7_row),
-    .path_word      (row_fixed_word),
-    .applied        (|{back_go_up, back_go_down, back_go_path}),
-    .wb_valid       (wb_valid),
-    .wb_target      (wb_target),
-    .wb_way         (wb_way),
-    .wb_index       (wb_index),
-    .wb_word        (wb_word),
-    .wb_hold        (wb_hold)
-  );
-
+  // Each macro has its own entry
+  logic [1:0]       back_up;
+  logic [1:0]       back_down;
+  logic             back_path;
+  logic [1:0][7:0]  back_up_index;
+  logic [1:0][7:0]  back_down_index;
+  logic [5:0]       back_path_row;
+  logic [127:0]     back_up_word   [2];
+  logic [127:0]     back_down_word [2];
+  logic [255:0]     back_path_word;
+  logic [1:0]       back_go_up;
+  logic [1:0]       back_go_down;
+  logic             back_go_path;
+  logic [4:0]       back_hold;
 
   for (genvar w = 0; w < 2; w++) begin : g_back
-    assign back_up[w]   = wb_valid & (wb_target == TARGET_UPLINK) & (wb_way == w[0]);
-    assign back_down[w] = wb_valid & (wb_target == TARGET_DOWNLINK) & (wb_way == w[0]);
+    mup_write_back #(
+      .ADDRESS_BITS     (8),
+      .WIDTH            (128)
+    ) u_back_up (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .mbist_mode       (mbist_mode),
+      .write_go         (tw_go),
+      .write_select     (select_up[w]),
+      .write_address    (tw_index),
+      .request          (table_back[w] & ~s5_dir),
+      .request_targeted (s5_targeted[w]),
+      .request_address  (s5_index[w]),
+      .request_word     (s5_word[w]),
+      .applied          (back_go_up[w]),
+      .back_valid       (back_up[w]),
+      .back_address     (back_up_index[w]),
+      .back_word        (back_up_word[w]),
+      .back_hold        (back_hold[w])
+    );
+
+    mup_write_back #(
+      .ADDRESS_BITS     (8),
+      .WIDTH            (128)
+    ) u_back_down (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .mbist_mode       (mbist_mode),
+      .write_go         (tw_go),
+      .write_select     (select_down[w]),
+      .write_address    (tw_index),
+      .request          (table_back[w] & s5_dir),
+      .request_targeted (s5_targeted[w]),
+      .request_address  (s5_index[w]),
+      .request_word     (s5_word[w]),
+      .applied          (back_go_down[w]),
+      .back_valid       (back_down[w]),
+      .back_address     (back_down_index[w]),
+      .back_word        (back_down_word[w]),
+      .back_hold        (back_hold[2+w])
+    );
   end
 
-  assign back_path = wb_valid & (wb_target == TARGET_PATH);
+  mup_write_back #(
+    .ADDRESS_BITS     (ROW_BITS),
+    .WIDTH            (256)
+  ) u_back_path (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .mbist_mode       (mbist_mode),
+    .write_go         (tw_go),
+    .write_select     (select_path),
+    .write_address    (tw_index[ROW_BITS-1:0]),
+    .request          (path_back),
+    .request_targeted (s7_targeted),
+    .request_address  (s7_row),
+    .request_word     (row_fixed_word),
+    .applied          (back_go_path),
+    .back_valid       (back_path),
+    .back_address     (back_path_row),
+    .back_word        (back_path_word),
+    .back_hold        (back_hold[4])
+  );
+
+  assign wb_hold = |back_hold;
 
   // Session table macros
   logic [4:0]   port_ce;
@@ -642,8 +678,8 @@ module mup_lookup
       .write_address (tw_index),
       .write_data    (tw_code[127:0]),
       .back_select   (back_up[w]),
-      .back_address  (wb_index),
-      .back_data     (wb_word[127:0]),
+      .back_address  (back_up_index[w]),
+      .back_data     (back_up_word[w]),
       .back_go       (back_go_up[w]),
       .ce            (port_ce[w]),
       .we            (port_we[w]),
@@ -664,8 +700,8 @@ module mup_lookup
       .write_address (tw_index),
       .write_data    (tw_code[127:0]),
       .back_select   (back_down[w]),
-      .back_address  (wb_index),
-      .back_data     (wb_word[127:0]),
+      .back_address  (back_down_index[w]),
+      .back_data     (back_down_word[w]),
       .back_go       (back_go_down[w]),
       .ce            (port_ce[2+w]),
       .we            (port_we[2+w]),
@@ -685,8 +721,8 @@ module mup_lookup
     .write_address (tw_index[ROW_BITS-1:0]),
     .write_data    (tw_code),
     .back_select   (back_path),
-    .back_address  (wb_index[ROW_BITS-1:0]),
-    .back_data     (wb_word),
+    .back_address  (back_path_row),
+    .back_data     (back_path_word),
     .back_go       (back_go_path),
     .ce            (port_ce[4]),
     .we            (port_we[4]),

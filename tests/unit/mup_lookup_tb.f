@@ -15,6 +15,7 @@ rtl/pipe/mup_entry_correct.sv
 rtl/pipe/mup_way_check.sv
 rtl/pipe/mup_row_syndrome.sv
 rtl/pipe/mup_row_check.sv
+rtl/common/mup_clock_gate.sv
 rtl/pipe/mup_table_port.sv
 rtl/pipe/mup_write_back.sv
 rtl/pipe/mup_lookup.sv

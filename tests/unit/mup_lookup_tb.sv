@@ -79,6 +79,7 @@ module mup_lookup_tb;
     .tw_code      (tw_code),
     .sweep        (sweep),
     .tw_free      (tw_free),
+    .scan_en      (1'b0),
     .scan_mode    (1'b0),
     .mbist_mode   (1'b0),
     .mbist_valid  (1'b0),
