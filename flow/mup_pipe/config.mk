@@ -99,3 +99,9 @@ export TNS_END_PERCENT        = 100
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M6
+
+# -----------------------------------------------------------------------------
+# Final stage
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(PROJECT_ROOT)/flow/layer_rc.tcl
