@@ -363,13 +363,17 @@ asks, only the specification was corrected.
        loses 7 of every 128 input slots, and the transmit rate is 94.53%
        against the goal of 99%.
      - serious
-     - None yet: an RTL change after freeze, listed as open
-     - bench ``workload`` (miss)
+     - The class of the beat taken on the deciding edge is read at the pins,
+       so only a second command lowers ``rx*_ready`` (commit 6b6e2ae). A table
+       write holds a head only when no free edge comes within two (commit
+       b199c4d)
+     - bench ``command_ready`` (fails on the R12 RTL), ``workload`` 99.22%,
+       run R13
    * - C8
      - A lane has one write-back entry for its five macros, where the
        specification gives one per macro. A correction found while another
        macro's write-back waits is dropped, and a second upset in that
        codeword is then uncorrectable.
      - serious
-     - None yet: an RTL change after freeze, listed as open
-     - bench ``writeback_queue`` (listed miss, outside the sign-off runs)
+     - One entry for each macro, with the rules unchanged (commit 23adfad)
+     - bench ``writeback_queue``, a sign-off run from run R13

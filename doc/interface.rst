@@ -325,13 +325,10 @@ them, and never change lanes.
 MBIST mode), while four of its configuration commands wait for their
 acknowledgment packets, while its two-entry command register is full (a
 command leaves it once its words are sent to the sequencer), and while the
-pipeline is stalled by ``tx*_ready``.
+pipeline is stalled by ``tx*_ready``. A command head taken on an edge counts
+in both limits from that edge on.
 It also falls for a cycle after a head that gains a beat and before a slot that
 admission keeps for a reservation.
-The RTL as frozen also holds ``rx*_ready`` low on every other cycle while one
-command waits in the register, which the rule above does not allow. Under the
-peak workload that costs a lane 7 of every 128 input slots (Tumen-MUP Engine
-Specification, section 3.2).
 
 3.2 Latency and throughput
 --------------------------

@@ -52,11 +52,12 @@ engine.
 Every port, packet format, command and status named here is defined to the bit
 in Tumen-MUP Engine Interface. This document gives the structure behind them.
 
-The RTL is frozen from run R11 on, at the sources of commit ed5b74f, whose
-last changes only gated the pipe's simulation checks on a reset having been
-seen (section 6.2). A later RTL change needs a reason from a report, a review
-or a failing test, and its commit names it. The outlines of section 8.1 are
-fixed with it.
+The RTL is frozen from run R13 on, at the sources of commit 23adfad. The
+first freeze (run R11, commit ed5b74f) was reopened for two faults that bench
+runs of run R12 showed, review rows C7 and C8, and for the table write's hold
+that kept the peak workload under its transmit goal (section 3.2). A later
+RTL change needs a reason from a report, a review or a failing test, and its
+commit names it. The outlines of section 8.1 are fixed with it.
 
 2 Function
 ==========
@@ -136,16 +137,19 @@ leaves an idle slot. Each packet therefore owns the larger of its hit and miss
 beat counts, and nothing admitted ever needs a slot that it does not own.
 
 Admission also holds back one head in three cases: to give a sequencer write
-an edge without the read that it competes with (4.5), to give a write-back
-that has waited 16 cycles its port, and to free an output slot for an
-acknowledgment beat. ``rx*_ready`` comes from a flop. It falls after a head
-that gains a beat and before each reserved slot, so that an accepted head
-never waits more than two cycles in the skid.
+an edge without the read that it competes with (4.5) when no free edge has
+come within two edges, to give a write-back that has waited 16 cycles its
+port, and to free an output slot for an acknowledgment beat. ``rx*_ready``
+comes from a flop. It falls after a head that gains a beat and before each
+reserved slot, so that an accepted head never waits more than two cycles in
+the skid.
 
-As frozen, the RTL also lowers ``rx*_ready`` on every other cycle while one
-command waits in the lane's two-entry command register, since it reserves an
-entry for a beat that may be on its way. Under the peak workload of section 9
-this costs each lane 7 of every 128 input slots (review row C7, run R12).
+The flop decides one edge before the beat that it admits, while the beat
+taken on the same edge is still on the wires. Its class is therefore read at
+the pins (EtherType, behind a tag too), and a command head counts against the
+command register and the acknowledgment limit from that edge on. The two
+decisions, with and without a command head arriving, are made from the
+registers, and the pins only select between them.
 
 3.3 Elastic holds
 -----------------
@@ -286,7 +290,8 @@ write to every lane that ``LANES`` generates on one edge, as the requirement
 asks of the lane copies, and with one lane this holds trivially.
 
 A lane uses corrected data at once and asks for the corrected word to be
-written back into its own copy. Each macro has a write-back queue of one entry,
+written back into its own copy, one request for each way that it corrected.
+Each macro has a write-back queue of one entry,
 and a correction found while it is full is not queued, because the word stays
 correctable and its next read asks again. A write-back that has waited 16
 cycles makes admission hold back one head. On the edge where a sequencer write
@@ -294,10 +299,6 @@ to an entry slot is applied, the write-back requests of the packets in stages 3
 to 5 that read that slot are cancelled and a queued write-back of that slot is
 dropped, whether the lane is stalled or not. A write-back can
 therefore never restore a deleted or replaced entry.
-
-As frozen, the RTL has one write-back entry for the five macros of a lane,
-not one for each macro, so a correction found while another macro's
-write-back waits is dropped (review row C8, bench run ``writeback_queue``).
 
 A path row write can find packets in flight whose session it no longer
 serves. On the edge where it is applied, every hit packet in stages 3 to 5

@@ -92,7 +92,7 @@ Interface) state them as requirements.
 #. A path row write waits for an edge with no row read in either lane (stage 5 empty or stalled), not for an edge without an entry read.
 #. The top keeps its logic and the pipes' reset asserted for 16 cycles after ``core_rst_n`` rises at its synchronizer, then leaves reset once every ``core_rst_done`` is high. Every ``core_rst_done`` is then low at the release, because the reset's trip to the pipes and back is shorter than 16 cycles.
 #. The top ignores ``tbl_wr_done`` and ``cfg_req`` while its logic is in reset. A core reset discards every command in flight without an acknowledgment.
-#. A write-back queue holds one entry per macro. A correction found while it is full is not queued, because the word stays correctable and its next read asks again.
+#. A write-back queue holds one entry per macro. A correction found while it is full is not queued, because the word stays correctable and its next read asks again. The RTL had one entry for a lane's five macros until commit 23adfad (review row C8), which first follows this rule.
 
 4 Counterexamples
 =================
