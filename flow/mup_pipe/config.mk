@@ -27,13 +27,15 @@ export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Core of 3369 sites by 540 rows (181.9 x 145.8 um) holds the routed cells at
+# Core of 3369 sites by 544 rows (181.9 x 146.9 um) holds the routed cells at
 # 63% of the area outside the macros. It starts on a common multiple of the
-# row and M4 pitches, so that macro pins stay on track, and its width grew
-# from R11's by four steps of 1.728 um, the top's placement grid, so that
-# mirrored copies keep their pins on the top's tracks.
+# row and M4 pitches, so that macro pins stay on track, and the outline's
+# width grew from R11's by four steps of 1.728 um, the top's placement grid,
+# so that mirrored copies keep their pins on the top's tracks. The core comes
+# within 1.08 um of the north and east edges, since the write-back entries
+# of R13 added 375 um2 of cells inside the same outline.
 export DIE_AREA               = 0 0 184.086 150.12
-export CORE_AREA              = 1.08 2.16 182.006 147.96
+export CORE_AREA              = 1.08 2.16 183.006 149.04
 export LOOKUP_CHANNEL         = 10
 export MACRO_HALO             = 2
 export FOOTPRINT_TCL          = $(PROJECT_ROOT)/flow/mup_pipe/pins.tcl
