@@ -15,7 +15,9 @@ memory_gb=${ATPG_MEMORY_GB:-8}
 block=${ATPG_BLOCK:-}
 vectors=${ATPG_VECTORS:-100}
 ceiling=${ATPG_CEILING:-1000}
-cpus=${ATPG_CPUS:-0,1}
+goal=${ATPG_GOAL:-80}
+threads=${ATPG_THREADS:-4}
+cpus=${ATPG_CPUS:-0-3}
 
 fail() {
   echo "ATPG FAIL $*"
@@ -25,6 +27,8 @@ fail() {
 [ -n "$work" ] || fail "no work folder (first argument or ATPG_WORK)"
 [ -f "$netlist" ] || fail "netlist $netlist not found"
 [[ $minutes =~ ^[0-9]+$ ]] && [ "$minutes" -gt 0 ] || fail "ATPG_MINUTES must be a whole number of minutes"
+[[ $threads =~ ^[1-9][0-9]*$ ]] || fail "ATPG_THREADS must be a whole number"
+[ "$(taskset -c "$cpus" nproc 2> /dev/null)" = "$threads" ] || fail "ATPG_CPUS $cpus does not give $threads CPUs"
 for tool in python3 iverilog vvp timeout taskset stdbuf; do
   command -v "$tool" > /dev/null || fail "$tool not on PATH"
 done
@@ -42,13 +46,14 @@ esac
 fault_version=0.9.4
 pyverilog_version=1.3.0
 python3 -c 'import sys; sys.exit(sys.version_info[:2] != (3, 11))' || fail "python3 is not 3.11"
-if [ ! -x "$work/venv/bin/fault" ] || ! "$work/venv/bin/pip" show fault-dft 2> /dev/null | grep -qx "Version: $fault_version"; then
-  python3 -m venv "$work/venv" || fail "venv creation"
-  "$work/venv/bin/pip" install --quiet "fault-dft==$fault_version" "pyverilog==$pyverilog_version" \
+venv=${ATPG_VENV:-$work/venv}
+if [ ! -x "$venv/bin/fault" ] || ! "$venv/bin/pip" show fault-dft 2> /dev/null | grep -qx "Version: $fault_version"; then
+  python3 -m venv "$venv" || fail "venv creation"
+  "$venv/bin/pip" install --quiet "fault-dft==$fault_version" "pyverilog==$pyverilog_version" \
     > "$work/install.log" 2>&1 || fail "install of fault-dft $fault_version (see $work/install.log)"
 fi
 # shellcheck disable=SC1091
-source "$work/venv/bin/activate"
+source "$venv/bin/activate"
 fault --version > /dev/null 2>&1 || fail "fault does not start"
 
 # -----------------------------------------------------------------------------
@@ -83,7 +88,7 @@ done
 export FAULT_IVERILOG=$work/bin/iverilog
 export FAULT_VVP=$work/bin/vvp
 export FAULT_IVL_BASE=$simulator_dir/../lib/ivl
-export FAULT_THREADS=2
+export FAULT_THREADS=$threads
 
 # -----------------------------------------------------------------------------
 # Guarded run
@@ -123,7 +128,7 @@ stop_tree() {
   kill -KILL "$top" 2> /dev/null
 }
 
-# A step runs in the background on two CPUs, below the memory cap and up to
+# A step runs in the background on its own CPUs, below the memory cap and up to
 # the deadline. Its exit status, "memory" or 124 for the time limit, is left
 # in STEP.status. The tool's output is line-buffered, or a stopped run would
 # lose all it printed.
@@ -225,13 +230,15 @@ fi
 left=$(grep -cE '^\s*(SDF|DLL|ICG|fakeram)\w*\s*$' "$work/run/netlist.cut.v")
 [ "$left" -eq 0 ] || fail "$left sequential cells or macros left after the cut"
 
-# The tool crashes on --min-coverage 0, so --ceiling ends the run instead
+# The tool crashes on --min-coverage 0, so a ceiling equal to the first
+# batch ends the run after one batch instead
 atpg_start=$(date +%s)
 guarded atpg fault atpg \
   --cell-model "$work/prep/cells.v" \
   --clock core_clk --reset scan_en \
   --bypassing scan_mode --bypassing mbist_mode=0 \
-  --tv-count "$vectors" --ceiling "$ceiling" \
+  --tv-count "$vectors" --ceiling "$ceiling" --min-coverage "$goal" \
+  --output-coverage-metadata "$work/run/coverage.yml" \
   -o "$work/run/netlist.tv.json" "$work/run/netlist.cut.v"
 elapsed=$(($(date +%s) - atpg_start))
 

@@ -255,12 +255,30 @@ def clock_cone(instances, outputs, clock):
 # Sub-block
 # -----------------------------------------------------------------------------
 
-def block_cone(netlist, prefix, logic, cut, macros, outputs):
-    """Registers under prefix and the logic that feeds them."""
+def in_block(name, block):
+    # A block is a hierarchical name, or a list of register patterns in
+    # which a pattern led by "!" takes registers out again
+    terms = [term for term in block.split(",") if term]
+    if not any(char in block for char in "*?!,"):
+        return name.startswith(block + ".")
+    chosen = False
+    for term in terms:
+        if term.startswith("!"):
+            if fnmatch.fnmatchcase(name, term[1:]):
+                chosen = False
+        elif fnmatch.fnmatchcase(name, term):
+            chosen = True
+    return chosen
+
+
+def block_cone(netlist, block, logic, cut, macros, outputs):
+    """Registers of the block and the logic that feeds them."""
     original = {plain: escaped for escaped, plain in netlist.renamed.items()}
-    registers = [instance for instance in cut if original.get(instance[1], instance[1]).startswith(prefix + ".")]
+    registers = [instance for instance in cut if in_block(original.get(instance[1], instance[1]), block)]
     if not registers:
-        fail("no registers under %s" % prefix)
+        fail("no registers in block %s" % block)
+    if netlist.assigns:
+        fail("%d assign statements, which a block cone does not follow" % len(netlist.assigns))
     inside = {name for _, name, _ in registers}
     gates = {name for _, name, _ in logic}
     drivers = {}
@@ -311,8 +329,13 @@ def make_block(netlist, registers, cone, boundary, keep_ports):
 
     instances = [(cell, name, [(pin, rewire(net)) for pin, net in pins]) for cell, name, pins in cone + registers]
     ports = list(keep_ports) + [name for bit, name in inputs.items() if name not in keep_ports]
+    used = {bit.split("[")[0] for _, _, pins in instances for _, net in pins for bit in bits(net)}
+
+    # Only the nets that the block uses are declared, which keeps the tool's
+    # parse of a block in seconds
     declarations = [("input", "", name) for name in ports]
-    declarations += [("wire", width, name) for _, width, name in netlist.declarations if name not in ports]
+    declarations += [("wire", width, name) for _, width, name in netlist.declarations
+                     if name not in ports and name in used]
     netlist.ports = ports
     netlist.declarations = declarations
     return instances
@@ -328,7 +351,7 @@ def main():
     parser.add_argument("--cells-dir", required=True)
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--clock", default="core_clk")
-    parser.add_argument("--block", help="hierarchical name of one sub-block")
+    parser.add_argument("--block", help="hierarchical name of one sub-block, or register patterns")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
