@@ -112,6 +112,23 @@ set lane_outputs [concat $lane_out [get_ports rx*_ready]]
 set_input_delay {*}$outside -max 330 $lane_in
 set_input_delay {*}$outside -min 0   $lane_in
 
+# The EtherType bytes (12, 13, 16 and 17) also feed the rx*_ready decision.
+# Layout only, from the tree on, they are repaired against 45 ps more: the
+# engine reads them about 37 ps later than this pipe does, as the tx*_ready
+# note below explains, and the top puts a hold buffer on some of them (run
+# R13).
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set ethertype_bits {}
+  foreach byte {12 13 16 17} {
+    for {set bit 0} {$bit < 8} {incr bit} {
+      lappend ethertype_bits [expr {511 - 8 * $byte - $bit}]
+    }
+  }
+  foreach bit $ethertype_bits {
+    set_input_delay {*}$outside -max 375 [get_ports "rx*_data\[$bit\]"]
+  }
+}
+
 # Lane transmit: 340 ps outside the engine plus 60 ps of top wire
 set_output_delay {*}$outside -max 400 $lane_out
 set_output_delay {*}$outside -min 0   $lane_out
@@ -119,11 +136,12 @@ set_output_delay {*}$outside -min 0   $lane_out
 # Ready signals: 340 ps outside the engine plus 60 ps of top wire
 set ready_budget 400
 if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
-  # Layout only, from the tree on: tx*_ready is repaired against 12 ps more.
+  # Layout only, from the tree on: tx*_ready is repaired against 30 ps more.
   # At the top its launch counts from the late arrival of a top register that
   # shares no clock path with the pipe, and the pipe's view hides the
-  # pipe's own tree, so the engine reads this path 12 ps later (run R12).
-  set ready_budget 412
+  # pipe's own tree, so the engine reads this path about 19 ps later once
+  # vias are extracted (run R13; 12 ps without them in run R12).
+  set ready_budget 430
 }
 set_input_delay  {*}$outside -max $ready_budget [get_ports tx*_ready]
 # tx*_ready may change up to 21 ps before this pipe's mean clock arrival.

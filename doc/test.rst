@@ -380,7 +380,15 @@ their bypass registers, and this protocol. Each pattern is:
 ``tck`` gives no pulse during patterns. The setup before the first pattern is
 the TAP sequence of 2.1: ``trst_n`` pulsed low, then TMS
 ``0 1 1 0 0 0 0 0 1 1 0`` with TDI ``x x x x x 0 1 0 0 x x`` (Table 3), two
-or more ``core_clk`` cycles, and the TAP parked in Run-Test/Idle.
+or more ``core_clk`` cycles, and the TAP parked in Run-Test/Idle. The TAP
+reset is required, because loading SCAN does not clear ``mbist_mode``. An
+Update-IR or a pass through Test-Logic-Reset during the patterns ends scan
+mode, so TMS must stay 0 and ``tck`` stopped until the last pattern.
+
+While ``scan_mode`` is 1, each collar returns its bypass register in place of
+the macro's read data. The logic in front of a macro is observed through that
+register and the logic behind it is controlled by it, so the tool models the
+macros as black boxes. The macros themselves are covered by MBIST alone.
 
 5.2 Constraints
 ---------------
@@ -425,4 +433,44 @@ synchronizer flops on ``core_clk``. The clock gates, 178 ``ICGx1`` at the top
 and 9 in each pipe, hold no test state and need their cell model with the
 test enable on ``scan_en``.
 
-The stuck-at coverage trial on a routed pipe netlist is given in a run record.
+5.4 Coverage trial
+------------------
+
+No commercial ATPG tool was run. A trial with an open test generator
+(fault-dft 0.9.4, pseudo-random vectors graded by fault simulation, four
+threads) did not finish on the whole routed pipe in 58 minutes (run R12). It
+was then run on the pipe's units one at a time (``tests/atpg/atpg_units.sh``),
+each cut from the routed netlist of run R12 with every scan flop cut into a
+pseudo-input and pseudo-output and the macros as black boxes. Table 11 gives
+the units that finished. Coverage is the tool's own figure, stuck-at faults
+detected over both polarities of every pin and port, uncollapsed, with
+untestable faults counted in.
+
+.. table:: Table 11. Stuck-at trial by unit, routed pipe of run R12
+
+   ===========================  ======  ======================  ========  ========
+   Unit                         Cells   Detected / all faults   Coverage  Patterns
+   ===========================  ======  ======================  ========  ========
+   Parser                       1,682   20,080 / 22,284         90.11%    39
+   Hash                         3,259   15,533 / 27,234         57.04%    13
+   Lookup check, stage 5        3,181   22,362 / 24,454         91.45%    38
+   Builder                      3,151   24,098 / 27,908         86.35%    19
+   Realigner (16 vectors)       11,212  102,493 / 110,474       92.78%    16
+   Receive admission            499     2,289 / 4,150           55.16%    21
+   Transmit skid                1,490   13,730 / 13,748         99.87%    17
+   Table control                1,105   9,842 / 9,876           99.66%    19
+   Write-back                   1,997   8,487 / 17,384          48.82%    17
+   ===========================  ======  ======================  ========  ========
+
+Every unit ran 64 random vectors except the realigner. With 256 vectors the
+write-back unit reached 69.52%, the hash 69.17% and receive admission 59.61%,
+and the first two were still rising, so these are lower bounds for a
+deterministic generator, which was not available. Over the finished units
+218,914 of 257,512 faults were detected (85.0%). That figure covers those
+units only: the delay line, the command queue, the collars, the other lookup
+stages and the receive data registers were not run, and the pipe's coverage
+is not known. The tool crashed without a message in 2 of 15 runs and
+finished when run again on the same inputs. No generated vector was
+simulated on the chained netlist, the units' inputs were taken as freely
+controllable, and the write-back and receive units are those of the RTL
+before the fixes of review rows C7 and C8.
