@@ -196,7 +196,8 @@ endef
 # which is what the flow and sign-off differ by, since the transmit flops'
 # ready paths have little room between hold at FF and setup at SS
 PIPE_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DONT_USE="$(FLOW_DONT_USE)" \
-                    ECO_HOLD_CELLS="HB*xp67_ASAP7*" ECO_HOLD_PATCH="BUFx2_ASAP7_75t_R:35 BUFx2_ASAP7_75t_SL:22"
+                    ECO_HOLD_CELLS="HB*xp67_ASAP7*" ECO_HOLD_PATCH="BUFx2_ASAP7_75t_R:35 BUFx2_ASAP7_75t_SL:22" \
+                    ECO_PATCH_CREDIT=30 ECO_PATCH_CREDIT_PORTS="tx*_ready"
 $(eval $(call level_final,mup_pipe,pipe,$(PIPE_MACRO_LIBS),$(PIPE_ECO_SETTINGS)))
 $(eval $(call level_final,mup_engine,engine,$(ENGINE_MACRO_LIBS),$(ENGINE_ECO_SETTINGS)))
 
