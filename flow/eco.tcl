@@ -67,6 +67,29 @@ if {[llength [get_pins -quiet u_pipe*/core_clk]]} {
   source $::env(PROJECT_ROOT)/flow/mup_engine/clock_balance.tcl
   rebalance_pipes BUFx2_ASAP7_75t_SL 15.0
 }
+# ECO_PORT_BUFFERS (PORTS:CELL) gives the input buffer of each matching port
+# that master. The engine's tx*_ready buffers take a strong SLVT buffer, since
+# the pipe's transmit flops leave that path almost no room between setup at
+# SS and hold at FF, and a weak buffer spends 20 ps of it (run R13).
+if {[info exists ::env(ECO_PORT_BUFFERS)]} {
+  foreach entry $::env(ECO_PORT_BUFFERS) {
+    lassign [split $entry :] pattern master
+    set resized 0
+    foreach port [get_ports $pattern] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+        if {[get_property $pin direction] eq "input" && [string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          replace_cell [get_full_name [get_cells -of_objects $pin]] $master
+          incr resized
+        }
+      }
+    }
+    if {!$resized} {
+      error "eco: ECO_PORT_BUFFERS $pattern finds no input buffer"
+    }
+    puts "eco: $resized input buffers of $pattern made $master"
+  }
+}
+
 # At the engine, hold buffers take setup slack on short port paths, so setup
 # is repaired again after them
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]

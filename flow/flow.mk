@@ -155,6 +155,7 @@ route-engine: $(mup_engine_WORK)/handoff.stamp
 # setup repair keeps to the flow's cells; hold repair may use delay cells.
 ENGINE_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_AGAIN=1 ECO_HOOK=$(PNR_ECO_HOOK) \
                       ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_HOLD_CELLS="HB*xp67_ASAP7*" ECO_HOLD_KEEP="tx*_ready" \
+                      ECO_PORT_BUFFERS="tx*_ready:BUFx6f_ASAP7_75t_SL" \
                       ECO_POST_REPAIR=$(PROJECT_ROOT)/flow/hold_trim.tcl
 
 # The ECO stage starts again from the routed and filled database whenever
@@ -173,8 +174,16 @@ ENGINE_MACRO_LIBS = "$(ASAP7_LIBS)/fakeram7_2048x39.lib $(PIPE_DIR)/mup_pipe_slo
 ECO_FILL_CELLS    = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                     $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
+# The ECO's settings are stamped with its scripts, so that a changed setting
+# also starts it again
 define level_final
-$$(eval $$(call CONTENT_STAMP,build/$(1)/eco.inputs,$(ECO_INPUTS_$(1))))
+build/$(1)/eco.settings: content-check
+	@mkdir -p $$(@D)
+	@echo '$(4)' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$@: settings changed"; fi
+
+$$(eval $$(call CONTENT_STAMP,build/$(1)/eco.inputs,$(ECO_INPUTS_$(1)) build/$(1)/eco.settings))
+build/$(1)/eco.inputs: build/$(1)/eco.settings
 
 $$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_3_fillcell.odb build/$(1)/eco.inputs
 	cp $$< $$($(1)_RESULTS)/5_route.odb
@@ -194,9 +203,11 @@ final-$(2): route-$(2) $$($(1)_RESULTS)/5_4_eco.odb
 endef
 # The pipe's hold repair may use delay cells too, and keeps a margin of 4 ps,
 # which is what the flow and sign-off differ by, since the transmit flops'
-# ready paths have little room between hold at FF and setup at SS
+# ready paths have little room between hold at FF and setup at SS. Patches
+# take the smaller buffer first, because the engine reads tx*_ready about
+# 19 ps later than the pipe and needs that much of the pipe's setup slack.
 PIPE_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DONT_USE="$(FLOW_DONT_USE)" \
-                    ECO_HOLD_CELLS="HB*xp67_ASAP7*" ECO_HOLD_PATCH="BUFx2_ASAP7_75t_R:35 BUFx2_ASAP7_75t_SL:22" \
+                    ECO_HOLD_CELLS="HB*xp67_ASAP7*" ECO_HOLD_PATCH="BUFx2_ASAP7_75t_SL:22 BUFx2_ASAP7_75t_R:35" \
                     ECO_PATCH_CREDIT=30 ECO_PATCH_CREDIT_PORTS="tx*_ready"
 $(eval $(call level_final,mup_pipe,pipe,$(PIPE_MACRO_LIBS),$(PIPE_ECO_SETTINGS)))
 $(eval $(call level_final,mup_engine,engine,$(ENGINE_MACRO_LIBS),$(ENGINE_ECO_SETTINGS)))
