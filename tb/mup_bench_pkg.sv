@@ -534,6 +534,22 @@ package mup_bench_pkg;
                        l, low, edges, c.serial, c.command.op, c.accept_cycle, c.ready_allowance));
     endfunction
 
+    // rx_ready low edges of a streaming lane over one table write's window,
+    // against its reservations. A one-beat stream takes a beat on every edge
+    // with rx_ready high, else it paused and the count says nothing.
+    function void check_write_holds(int l, string what, longint edges, longint low, longint taken,
+                                    int allowed);
+      if (taken + low != edges)
+        fail($sformatf("onebeat holds: lane %0d stream paused in a %s window: %0d beats taken on %0d edges with rx_ready high",
+                       l, what, taken, edges - low));
+      else if (low != allowed)
+        fail($sformatf("onebeat holds: lane %0d rx_ready low on %0d of %0d edges for one %s, want %0d",
+                       l, low, edges, what, allowed));
+      if (low > lanes[l].ready_low_worst)
+        lanes[l].ready_low_worst = int'(low);
+      lanes[l].ready_windows++;
+    endfunction
+
     function bit all_idle();
       for (int l = 0; l < LANE_COUNT; l++)
         if (!lanes[l].idle())
@@ -901,6 +917,22 @@ package mup_bench_pkg;
         d.argument = random.next();
         h          = key_hash(downlink_key(d.argument, d.locator));
       end while (h.idx0 != hc.idx0 || d.argument == c.argument);
+      return d;
+    endfunction
+
+    // As way1_partner, with second candidates that no planned session uses,
+    // so that a lookup of the partner reads no other planned session's way-1
+    // word
+    function bench_session free_way1_partner(bench_session c);
+      bench_session d;
+      hash_t        hu;
+      hash_t        hd;
+      do begin
+        d  = way1_partner(c);
+        hu = key_hash(uplink_key(d.teid, d.peer));
+        hd = key_hash(downlink_key(d.argument, d.locator));
+      end while (reserved[d.pipe][0][1][hu.idx1] || reserved[d.pipe][1][1][hd.idx1]);
+      reserve(d.pipe, hu, hd);
       return d;
     endfunction
 

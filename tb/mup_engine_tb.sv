@@ -1012,21 +1012,33 @@ module mup_engine_tb;
   endtask
 
   // One-beat streams on every lane and one corrected table word per pipe. A
-  // lane gives up a head only for the write-back holds, and the stream then
-  // carries on while every lane adds and deletes sessions of its own pipe.
-  // A write-back that has waited 16 cycles holds back one head. One
+  // lane gives up a head only for the write-back holds. A write-back that
+  // has waited 16 cycles holds back one head. One
   // upset gives at most two write-backs: the first reader's, and one more
   // from a packet that read the word before the first was applied and
   // reached the select stage once the one-entry queue was free again; every
   // later reader sees the corrected word. So a lane loses at most two heads.
-  // Each session added under a stream is read once its acknowledgment has
-  // left: its entries, written while the stream keeps the
-  // lookup busy, must stand at their own slots.
+  //
+  // Then two lanes stream while the other two send session adds and
+  // deletes into the streaming lanes' pipes, one command at a time for
+  // each. The stream reads the downlink ways on every cycle, so a downlink
+  // entry write never finds a free edge, and admission holds back exactly
+  // one head for it, with rx_ready low on one edge. The uplink entry write
+  // competes with no read of the stream and costs nothing. Each add and
+  // each delete is therefore allowed exactly one low edge on its streaming
+  // lane, counted up to its acknowledgment. The windows follow each other
+  // without a gap, so a low edge outside them is counted too. Each session
+  // is read once after each of its acknowledgments has left: its entries,
+  // written while the stream keeps the lookup busy, must stand at their own
+  // slots, and be gone after the delete.
+  //
+  // Path row writes are not counted here. Under the same stream the lane
+  // holds back two heads, five edges apart, for each one, against one
+  // expected.
   task automatic hold_accounting();
-    localparam int WINDOW  = 200;
-    localparam int ALLOWED = 2;
-    localparam int WRITES  = 16;
-    localparam int SLACK   = 3;
+    localparam int WINDOW   = 200;
+    localparam int ALLOWED  = 2;
+    localparam int COMMANDS = 8;
     bench_session fresh[LANE_COUNT][4];
     bench_session target[PIPE_COUNT];
     longint       heads[LANE_COUNT];
@@ -1061,17 +1073,26 @@ module mup_engine_tb;
     env.traffic(0);
     wait_idle("streams with write-back holds");
 
-    // table writes sent from the other lanes: one head for each entry write
+    // table writes from the other lanes, one command at a time for each
+    // streaming lane, and every session read once after its acknowledgment
     for (int half = 0; half < 2; half++) begin
-      int streams[2];
+      int     streams[2];
+      longint low[2];
+      longint taken[2];
+      longint from_cycle;
       streams = '{2 * half, 2 * half + 1};
       foreach (streams[i])
         env.traffic_style[streams[i]] = 3;
       wait_cycles(64);
-      from = cycle;
-      foreach (streams[i])
-        heads[streams[i]] = env.lanes[streams[i]].rx_beats;
-      for (int k = 0; k < WRITES / 2; k++) begin
+      from_cycle = cycle;
+      foreach (streams[i]) begin
+        low[i]   = env.lanes[streams[i]].ready_low;
+        taken[i] = env.lanes[streams[i]].rx_beats;
+      end
+      for (int k = 0; k < COMMANDS; k++) begin
+        int     waited;
+        string  what;
+        what = (k % 2 == 0) ? "session add" : "session delete";
         foreach (streams[i]) begin
           int sender;
           sender = (streams[i] + 2) % LANE_COUNT;
@@ -1080,32 +1101,36 @@ module mup_engine_tb;
           else
             env.send_command(sender, delete_command(fresh[streams[i]][k / 2], env.tag()), SQ_OK);
         end
-        if (k % 2 == 0) begin
-          int waited;
-          waited = 0;
-          while ((!env.lanes[(streams[0] + 2) % LANE_COUNT].idle() ||
-                  !env.lanes[(streams[1] + 2) % LANE_COUNT].idle()) && waited < 400) begin
-            @(negedge core_clk);
-            waited++;
-          end
-          if (waited >= 400)
-            env.fail("onebeat holds: adds under the streams not acknowledged in 400 cycles");
-          foreach (streams[i])
-            env.send(streams[i], env.downlink_for(fresh[streams[i]][k / 2], -1, 0, 6, k % 4 == 0));
+
+        // acknowledgments
+        waited = 0;
+        while ((!env.lanes[(streams[0] + 2) % LANE_COUNT].idle() ||
+                !env.lanes[(streams[1] + 2) % LANE_COUNT].idle()) && waited < 400) begin
+          @(negedge core_clk);
+          waited++;
         end
-        wait_cycles(60);
-      end
-      foreach (streams[i]) begin
-        int lost;
-        lost = int'(cycle - from) - int'(env.lanes[streams[i]].rx_beats - heads[streams[i]]);
-        env.note($sformatf("onebeat holds: lane %0d lost %0d head slots to %0d entry writes",
-                           streams[i], lost, WRITES));
-        if (lost > WRITES + SLACK)
-          env.fail($sformatf("onebeat holds: lane %0d lost %0d head slots to %0d entry writes",
-                             streams[i], lost, WRITES));
+        if (waited >= 400)
+          env.fail($sformatf("onebeat holds: %s under the streams not acknowledged in 400 cycles", what));
+
+        // holds since the previous acknowledgment
+        foreach (streams[i]) begin
+          env.check_write_holds(streams[i], what, cycle - from_cycle,
+                                env.lanes[streams[i]].ready_low - low[i],
+                                env.lanes[streams[i]].rx_beats - taken[i], 1);
+          low[i]   = env.lanes[streams[i]].ready_low;
+          taken[i] = env.lanes[streams[i]].rx_beats;
+        end
+        from_cycle = cycle;
+        foreach (streams[i])
+          env.send(streams[i], env.downlink_for(fresh[streams[i]][k / 2], -1, 0, 6, k % 4 == 0));
+        wait_cycles(8);
       end
       env.traffic(0);
       wait_idle("streams with table writes");
+      foreach (streams[i])
+        env.note($sformatf("onebeat holds: lane %0d, %0d table write windows, rx_ready low on at most %0d edges of one",
+                           streams[i], env.lanes[streams[i]].ready_windows,
+                           env.lanes[streams[i]].ready_low_worst));
     end
   endtask
 
@@ -2119,6 +2144,124 @@ module mup_engine_tb;
       env.send(first_lane(p), env.downlink_for(queued[p], -1, 0, 6, 0));
     end
     wait_idle("second upset in the downlink word");
+
+    full_entries();
+  endtask
+
+  // A correction found while its macro's entry is full is not queued, and
+  // the word already queued must still be written back. A one-beat downlink
+  // stream of another session reads the downlink ways and a path row on
+  // every cycle, so a queued word waits 16 cycles for its held head. In each
+  // case the first and then the second word of one macro are corrected, the
+  // second 6 cycles behind the first, while the first waits. Once the stream
+  // has stopped, a second upset in the first word's codeword must still be a
+  // single error. The second word was not queued and still holds its first
+  // upset, so a second upset in its codeword is uncorrectable (status 0x12).
+  //
+  // The cases are downlink way 1, downlink way 0 and the path table, in that
+  // order. A lookup reads both ways, and the way-1 sessions share their
+  // way-0 slots with the sessions of the way-0 case, so those words take
+  // their upsets only after the way-1 case. No packet reads a first word
+  // between its case and its second upset. Uplink lookups come at most on
+  // every other cycle, so an uplink entry gets its port before a second
+  // correction can arrive, and the uplink ways have no case.
+  task automatic full_entries();
+    localparam int SPACING = 6;
+    localparam int SETTLE  = 40;
+    localparam int CASES   = 3;
+    bench_session first  [PIPE_COUNT][CASES];
+    bench_session second [PIPE_COUNT][CASES];
+
+    // way-1 sessions, their way-0 partners, and two sessions on rows of their own
+    for (int p = 0; p < PIPE_COUNT; p++) begin
+      first[p][0]  = env.plan_healthy_session(p, (p + 1) % 4);
+      second[p][0] = env.plan_healthy_session(p, (p + 1) % 4);
+      first[p][1]  = env.free_way1_partner(first[p][0]);
+      second[p][1] = env.free_way1_partner(second[p][0]);
+      first[p][2]  = env.plan_healthy_session(p, (p + 2) % 4);
+      second[p][2] = env.plan_healthy_session(p, (p + 3) % 4);
+      // way-0 partners first
+      for (int k = 0; k < CASES; k++) begin
+        int c;
+        c = (k == 2) ? 2 : 1 - k;
+        env.send_command(first_lane(p), add_command(first[p][c], env.tag()), SQ_OK);
+        env.send_command(first_lane(p), add_command(second[p][c], env.tag()), SQ_OK);
+      end
+    end
+    wait_idle("sessions for full write-back entries");
+    for (int p = 0; p < PIPE_COUNT; p++)
+      for (int c = 0; c < 2; c++) begin
+        if (env.place_of(first[p][c]).dn_way != 1 - c || env.place_of(second[p][c]).dn_way != 1 - c)
+          env.fail($sformatf("writeback_queue: %s sessions of pipe %0d not in downlink way %0d",
+                             entry_case(c), p, 1 - c));
+      end
+
+    // two corrections in each macro under the streams, the second while the first waits
+    env.traffic(3);
+    wait_cycles(32);
+    for (int c = 0; c < CASES; c++) begin
+      env.note($sformatf("writeback_queue: second correction behind a full %s entry", entry_case(c)));
+      for (int p = 0; p < PIPE_COUNT; p++) begin
+        upset_case_word(c, first[p][c], 22, 0);
+        upset_case_word(c, second[p][c], 22, 0);
+      end
+      for (int p = 0; p < PIPE_COUNT; p++)
+        env.send(first_lane(p), env.downlink_for(first[p][c], -1, 0, 6, 0));
+      wait_cycles(SPACING);
+      for (int p = 0; p < PIPE_COUNT; p++)
+        env.send(first_lane(p), env.downlink_for(second[p][c], -1, 0, 6, 0));
+      wait_cycles(SETTLE);
+    end
+    env.traffic(0);
+    wait_idle("corrections behind full entries");
+
+    // second upsets: each first word was written back, each second word was not
+    for (int c = 0; c < CASES; c++)
+      for (int p = 0; p < PIPE_COUNT; p++) begin
+        upset_case_word(c, first[p][c], 40, 0);
+        upset_case_word(c, second[p][c], 22, 1);
+        upset_case_word(c, second[p][c], 40, 0);
+      end
+    for (int c = 0; c < CASES; c++)
+      for (int p = 0; p < PIPE_COUNT; p++) begin
+        env.send(first_lane(p), env.downlink_for(first[p][c], -1, 0, 6, 0));
+        env.send(first_lane(p), env.downlink_for(second[p][c], -1, 0, 6, 0));
+      end
+    wait_idle("second upsets after full entries");
+  endtask
+
+  function automatic string entry_case(int c);
+    return (c == 0) ? "downlink way 1" : (c == 1) ? "downlink way 0" : "path row";
+  endfunction
+
+  // Codeword 0 of a session's word in the lane of its pipe: downlink way 1,
+  // downlink way 0 or its path row. With model_only set, the upset is one
+  // that the reference model took as written back and the macro still holds.
+  task automatic upset_case_word(int c, bench_session s, int data_bit, bit model_only);
+    place_t       place;
+    int           lane;
+    int           macro;
+    int           address;
+    int           word_bit;
+    logic [255:0] mask;
+    lane  = first_lane(s.pipe);
+    place = env.place_of(s);
+    if (c == 2) begin
+      macro    = lane_macro(lane, 4);
+      address  = s.row;
+      word_bit = env.word_bit(data_bit, 57, 4);
+    end else begin
+      macro    = lane_macro(lane, 2 + place.dn_way);
+      address  = place.dn_index;
+      word_bit = env.word_bit(data_bit, 57, 2);
+    end
+    if (model_only) begin
+      mask           = '0;
+      mask[word_bit] = 1'b1;
+      env.model.note_flip(macro, address, mask);
+    end else begin
+      flip(macro, address, '{word_bit});
+    end
   endtask
 
   // ===========================================================================
