@@ -142,14 +142,21 @@ if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} 
   # pipe's own tree, so the engine reads this path about 19 ps later once
   # vias are extracted (run R13; 12 ps without them in run R12).
   set ready_budget 430
+  # The ECO stage repairs hold against a smaller figure, since hold delay on
+  # these paths takes the setup slack that the larger one keeps for the top
+  if {[info exists ::env(READY_LAYOUT_BUDGET)]} {
+    set ready_budget $::env(READY_LAYOUT_BUDGET)
+  }
 }
 set_input_delay  {*}$outside -max $ready_budget [get_ports tx*_ready]
-# tx*_ready may change up to 21 ps before this pipe's mean clock arrival.
+# tx*_ready may change up to 18 ps before this pipe's mean clock arrival.
 # The engine's budget counts from its own mean, whose early arrival at FF
 # leads a pipe's late transmit flops by the derates on the whole engine's
 # latency, and the top's wire to this pin is one buffer. The hold delay is so
-# placed inside the pipe, on the late transmit flops alone.
-set_input_delay  {*}$outside -min -21 [get_ports tx*_ready]
+# placed inside the pipe, on the late transmit flops alone. At -21 ps the
+# engine kept 6.5 ps of hold on these pins and missed setup by 2.4 ps, since
+# the same flops bound both (run R13).
+set_input_delay  {*}$outside -min -18 [get_ports tx*_ready]
 set_output_delay {*}$outside -max 400 [get_ports rx*_ready]
 set_output_delay {*}$outside -min 0   [get_ports rx*_ready]
 

@@ -148,28 +148,6 @@ if {[llength $hold_only]} {
 # given one buffer at its own pin, in up to three rounds: the first cell of
 # ECO_HOLD_PATCH (CELL:PS, its delay at SS) whose delay leaves the endpoint
 # its setup margin.
-#
-# ECO_PATCH_CREDIT (ps) gives back the layout-only margin of the ports in
-# ECO_PATCH_CREDIT_PORTS to paths that start there, so that a patch may spend
-# slack that sign-off's budgets leave. Paths from elsewhere get no credit.
-proc patch_setup {pin credit credit_ports} {
-  set worst 1e9
-  foreach path [find_timing_paths -path_delay max -to $pin -group_path_count 20 -endpoint_path_count 20] {
-    set slack [get_property $path slack]
-    if {[lsearch -exact $credit_ports [get_full_name [get_property $path startpoint]]] >= 0} {
-      set slack [expr {$slack + $credit}]
-    }
-    set worst [expr {min($worst, $slack)}]
-  }
-  return $worst
-}
-set patch_credit [expr {[info exists ::env(ECO_PATCH_CREDIT)] ? $::env(ECO_PATCH_CREDIT) : 0}]
-set credit_ports {}
-if {[info exists ::env(ECO_PATCH_CREDIT_PORTS)]} {
-  foreach port [get_ports $::env(ECO_PATCH_CREDIT_PORTS)] {
-    lappend credit_ports [get_full_name $port]
-  }
-}
 if {[info exists ::env(ECO_HOLD_PATCH)] && $::env(ECO_HOLD_PATCH) ne ""} {
   set patched 0
   for {set round 0} {$round < 3} {incr round} {
@@ -181,7 +159,7 @@ if {[info exists ::env(ECO_HOLD_PATCH)] && $::env(ECO_HOLD_PATCH) ne ""} {
       if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
         continue
       }
-      set setup [patch_setup $pin $patch_credit $credit_ports]
+      set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
       foreach patch $::env(ECO_HOLD_PATCH) {
         lassign [split $patch :] patch_cell patch_delay
         if {$setup >= $setup_margin + $patch_delay} {

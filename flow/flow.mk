@@ -203,12 +203,13 @@ final-$(2): route-$(2) $$($(1)_RESULTS)/5_4_eco.odb
 endef
 # The pipe's hold repair may use delay cells too, and keeps a margin of 4 ps,
 # which is what the flow and sign-off differ by, since the transmit flops'
-# ready paths have little room between hold at FF and setup at SS. Patches
+# ready paths have little room between hold at FF and setup at SS. Its hold
+# repair times tx*_ready against 415 ps, not the layout's 430, and patches
 # take the smaller buffer first, because the engine reads tx*_ready about
-# 19 ps later than the pipe and needs that much of the pipe's setup slack.
+# 17 ps later than the pipe and needs that much of the pipe's setup slack.
 PIPE_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DONT_USE="$(FLOW_DONT_USE)" \
                     ECO_HOLD_CELLS="HB*xp67_ASAP7*" ECO_HOLD_PATCH="BUFx2_ASAP7_75t_SL:22 BUFx2_ASAP7_75t_R:35" \
-                    ECO_PATCH_CREDIT=30 ECO_PATCH_CREDIT_PORTS="tx*_ready"
+                    READY_LAYOUT_BUDGET=415
 $(eval $(call level_final,mup_pipe,pipe,$(PIPE_MACRO_LIBS),$(PIPE_ECO_SETTINGS)))
 $(eval $(call level_final,mup_engine,engine,$(ENGINE_MACRO_LIBS),$(ENGINE_ECO_SETTINGS)))
 
