@@ -151,6 +151,13 @@ command register and the acknowledgment limit from that edge on. The two
 decisions, with and without a command head arriving, are made from the
 registers, and the pins only select between them.
 
+A path row write under a one-beat downlink stream costs the lane two held
+heads, five edges apart. Its free edge is the first held head's bubble when
+it reaches the row read, and admission takes the write's standing request
+again after three quiet cycles, before the bubble gets there. Entry writes
+cost one held head. Path row writes are rare, so the second slot is left as
+it is.
+
 3.3 Elastic holds
 -----------------
 

@@ -155,7 +155,7 @@ route-engine: $(mup_engine_WORK)/handoff.stamp
 # setup repair keeps to the flow's cells; hold repair may use delay cells.
 ENGINE_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_AGAIN=1 ECO_HOOK=$(PNR_ECO_HOOK) \
                       ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_HOLD_CELLS="HB*xp67_ASAP7*" ECO_HOLD_KEEP="tx*_ready" \
-                      ECO_PORT_BUFFERS="tx*_ready:BUFx6f_ASAP7_75t_SL" \
+                      ECO_PORT_BUFFERS="tx*_ready:BUFx12f_ASAP7_75t_SL" \
                       ECO_POST_REPAIR=$(PROJECT_ROOT)/flow/hold_trim.tcl
 
 # The ECO stage starts again from the routed and filled database whenever
@@ -204,12 +204,12 @@ endef
 # The pipe's hold repair may use delay cells too, and keeps a margin of 4 ps,
 # which is what the flow and sign-off differ by, since the transmit flops'
 # ready paths have little room between hold at FF and setup at SS. Its hold
-# repair times tx*_ready against 415 ps, not the layout's 430, and patches
+# repair times tx*_ready against 420 ps, not the layout's 430, and patches
 # take the smaller buffer first, because the engine reads tx*_ready about
 # 17 ps later than the pipe and needs that much of the pipe's setup slack.
 PIPE_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DONT_USE="$(FLOW_DONT_USE)" \
                     ECO_HOLD_CELLS="HB*xp67_ASAP7*" ECO_HOLD_PATCH="BUFx2_ASAP7_75t_SL:22 BUFx2_ASAP7_75t_R:35" \
-                    READY_LAYOUT_BUDGET=415
+                    READY_LAYOUT_BUDGET=420
 $(eval $(call level_final,mup_pipe,pipe,$(PIPE_MACRO_LIBS),$(PIPE_ECO_SETTINGS)))
 $(eval $(call level_final,mup_engine,engine,$(ENGINE_MACRO_LIBS),$(ENGINE_ECO_SETTINGS)))
 
