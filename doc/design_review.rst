@@ -327,9 +327,10 @@ asks, only the specification was corrected.
        arrival at FF leads a pipe's late transmit flops, and the top cannot
        delay the one pin per flop, so flat hold missed by 14.3 ps.
      - serious
-     - Minimum budget of -21 ps for ``tx*_ready`` at the pipe, so that the
-       pipe places the hold delay on its late flops, and setup repaired
-       against 412 ps in layout
+     - Minimum budget for ``tx*_ready`` at the pipe (-21 ps in run R12,
+       -18 ps from run R13), so that the pipe places the hold delay on its
+       late flops, and setup repaired against more in layout (412 ps, then
+       430 ps with 420 ps in the ECO's hold repair)
      - flat hold at FF and the pipe's sign-off, run R12
    * - C4
      - The two timers read the budget's reference register differently on

@@ -698,10 +698,18 @@ from its own mean clock arrival, and at FF the early arrival of that
 reference leads a pipe's late transmit flops by the derates on the engine's
 whole latency, about 20 ps more than inside the pipe alone (run R12). The
 top's wire to the pin is one buffer, and the top cannot delay one pin for
-some of its flops alone, so ``tx*_ready`` may change 21 ps before the pipe's
-mean arrival and the pipe places the hold delay on its late flops. Layout
-repairs setup on that input against 412 ps, since the engine, timed through
-the pipe's view, reads the path 12 ps later than the pipe alone. Table 13
+some of its flops alone, so ``tx*_ready`` may change 18 ps before the pipe's
+mean arrival and the pipe places the hold delay on its late flops. The
+engine, timed through the pipe's view, reads the path about 15 ps later than
+the pipe alone once vias are extracted, because its launch counts from the
+late arrival of a top register that shares no clock path with the pipe and
+the view hides the pipe's own tree. The same transmit flops bound the pipe's
+hold at FF and the engine's setup at SS, so the pipe's layout repairs setup
+on ``tx*_ready`` against 430 ps and its ECO repairs hold against 420 ps, which
+left 19.6 ps of setup at 400 ps and 3.6 ps of hold in run R13. The engine's
+``tx*_ready`` input buffers are BUFx12f_SL for the same reason. The
+EtherType bytes of ``rx*_data`` (12, 13, 16 and 17) also feed the
+``rx*_ready`` decision (3.2), and layout repairs them against 375 ps. Table 13
 gives the pipe's budgets.
 
 .. table:: Table 13. Pipe port budgets
@@ -714,7 +722,7 @@ gives the pipe's budgets.
    ``tx*_valid``, ``_sop``, ``_eop``, ``_mty``,  400 ps out  340 ps outside plus 60 ps
    ``_data``, ``_side``
    ``tx*_ready``                                 400 ps in,  340 ps, the stricter reading, plus 60 ps;
-                                                 -21 ps min  minimum from flat hold at FF
+                                                 -18 ps min  minimum from the engine's hold at FF
    ``rx*_ready``                                 400 ps out  340 ps outside plus 60 ps
    ``cfg_req_*``, ``tbl_wr_*``, ``ack_*``,       339 ps      half of 678 ps, flop at both ends
    ``mbist_*``, ``core_rst_n``,

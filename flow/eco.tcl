@@ -68,9 +68,11 @@ if {[llength [get_pins -quiet u_pipe*/core_clk]]} {
   rebalance_pipes BUFx2_ASAP7_75t_SL 15.0
 }
 # ECO_PORT_BUFFERS (PORTS:CELL) gives the input buffer of each matching port
-# that master. The engine's tx*_ready buffers take a strong SLVT buffer, since
-# the pipe's transmit flops leave that path almost no room between setup at
-# SS and hold at FF, and a weak buffer spends 20 ps of it (run R13).
+# that master. The engine's tx*_ready buffers take an SLVT buffer, since the
+# pipe's transmit flops leave that path almost no room between setup at SS
+# and hold at FF. BUFx2_R spent 39 ps at SS, and BUFx12f_SL left hold 1 ps
+# short at FF. The west pipes, whose hold is the shorter, take BUFx2_L, the
+# east ones BUFx2_SL (run R13).
 if {[info exists ::env(ECO_PORT_BUFFERS)]} {
   foreach entry $::env(ECO_PORT_BUFFERS) {
     lassign [split $entry :] pattern master
