@@ -72,7 +72,8 @@ if {[llength [get_pins -quiet u_pipe*/core_clk]]} {
 # pipe's transmit flops leave that path almost no room between setup at SS
 # and hold at FF. BUFx2_R spent 39 ps at SS, and BUFx12f_SL left hold 1 ps
 # short at FF. The west pipes, whose hold is the shorter, take BUFx2_L, the
-# east ones BUFx2_SL (run R13).
+# east ones BUFx2_SL, and tx3_ready, which sign-off read 1.0 ps short of
+# setup with BUFx2_SL, BUFx3_SL (run R13).
 if {[info exists ::env(ECO_PORT_BUFFERS)]} {
   foreach entry $::env(ECO_PORT_BUFFERS) {
     lassign [split $entry :] pattern master

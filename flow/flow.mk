@@ -156,7 +156,7 @@ route-engine: $(mup_engine_WORK)/handoff.stamp
 ENGINE_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_AGAIN=1 ECO_HOOK=$(PNR_ECO_HOOK) \
                       ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_HOLD_CELLS="HB*xp67_ASAP7*" ECO_HOLD_KEEP="tx*_ready" \
                       ECO_PORT_BUFFERS="tx0_ready:BUFx2_ASAP7_75t_L tx1_ready:BUFx2_ASAP7_75t_L \
-                                        tx2_ready:BUFx2_ASAP7_75t_SL tx3_ready:BUFx2_ASAP7_75t_SL" \
+                                        tx2_ready:BUFx2_ASAP7_75t_SL tx3_ready:BUFx3_ASAP7_75t_SL" \
                       ECO_POST_REPAIR=$(PROJECT_ROOT)/flow/hold_trim.tcl
 
 # The ECO stage starts again from the routed and filled database whenever
