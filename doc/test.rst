@@ -233,25 +233,24 @@ The engine has 24 chains. Chain ``k`` for ``k`` = 0 to 15 runs from
 ``scan_out[k]`` with one lockup latch ``scan_lockup_<k>`` at its end. Every
 scan flop (``SDFH``) drives only QN, so each flop inverts the shifted bit, and
 the inverts column gives the parity of the whole chain. Table 6 gives the
-chains from the stitching reports of both levels and the gate-level scan run
-on the routed netlists of run R11, which measured every length and parity as
-reported (the lengths are those of R04).
+chains from the gate-level scan run on the routed netlists of run R13, which
+measured every length as the hand-off's chain files give it.
 
-.. table:: Table 6. Engine scan chains, run R11
+.. table:: Table 6. Engine scan chains, run R13
 
    ==========  ==========================  ==========  ============  =======  =======
    Chains      Through                     Pipe chain  Engine flops  Latches  Inverts
    ==========  ==========================  ==========  ============  =======  =======
-   0, 2 .. 14  ``u_pipe0`` to ``u_pipe3``  1,073       4,292         4        no
-   1, 3 .. 15  ``u_pipe0`` to ``u_pipe3``  1,074       4,296         4        no
+   0, 4, 8     ``u_pipe0`` to ``u_pipe3``  1,108       4,432         4        no
+   13 others   ``u_pipe0`` to ``u_pipe3``  1,109       4,436         4        no
    16, 17, 18  top                                     1,211         1        yes
    19          top                                     1,212         1        no
    20, 21, 22  top                                     1,211         1        yes
    23          top                                     1,212         1        no
    ==========  ==========================  ==========  ============  =======  =======
 
-A pipe holds 17,176 scan flops and the top 9,690, and no flop is left
-unchained (gate-level scan run, R11). The longest chain takes 4,296 shift
+A pipe holds 17,741 scan flops and the top 9,690, and no flop is left
+unchained (gate-level scan run, R13). The longest chain takes 4,436 shift
 cycles. The lockup latches add no shift cycle.
 
 3.2 Chain description files
@@ -369,7 +368,7 @@ An ATPG tool needs the routed netlists of both levels, the cell models, the
 chains of Table 6 (or the files of 3.2), the macros as black boxes behind
 their bypass registers, and this protocol. Each pattern is:
 
-1. ``scan_en`` 1, 4,296 shift pulses of ``core_clk`` at 10 ns, loading every
+1. ``scan_en`` 1, 4,436 shift pulses of ``core_clk`` at 10 ns, loading every
    chain while the previous pattern unloads (shorter chains padded at their
    start).
 2. ``scan_en`` 0 and settled, primary inputs applied.
@@ -430,7 +429,7 @@ and mode registers as the constants of Table 9.
 
 The 52 status synchronizer flops run on ``tck`` and the other eight
 synchronizer flops on ``core_clk``. The clock gates, 178 ``ICGx1`` at the top
-and 9 in each pipe, hold no test state and need their cell model with the
+and 14 in each pipe (run R13), hold no test state and need their cell model with the
 test enable on ``scan_en``.
 
 5.4 Coverage trial

@@ -156,6 +156,16 @@ from sign-off's slack check with its own extraction. Table 1 lists the runs.
      - 23 (pipe), 78 (engine)
      - 0 (router)
      - pipe 27,635 die; engine 163,445 die
+   * - R13
+     - pipe, engine
+     - 23adfad
+     - routed, ECO, GDS, whole sign-off
+     - engine -1.0 (func, sign-off); pipe +13.8; flat +7.1
+     - -1.0 (func, sign-off)
+     - engine +3.4 at FF (sign-off); pipe +4.9; flat +1.4
+     - 50 (pipe), 11 (engine)
+     - 0 (router)
+     - pipe 27,635 die; engine 163,445 die
 
 R02 and R03 were made from RTL with the staging-register fault and are
 superseded by R04. R06 records the testbench runs and the mutation check,

@@ -13,7 +13,7 @@ at 1.475 GHz (678 ps), with full scan.
 
 ![Engine layout](doc/images/engine_layout.png)
 
-The picture shows the routed engine of run R12, 945.9 x 172.8 um, with the
+The picture shows the routed engine of run R13, 945.9 x 172.8 um, with the
 four pipes and the top slot between `u_pipe1` and `u_pipe2`; the M8 and M9
 supply straps are left out. [The routed pipe](doc/images/pipe_layout.png) is
 beside it; `make doc-images` makes both from the routed layouts.
@@ -28,60 +28,62 @@ recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The engine is **not signed off**. Run R12 laid both levels out again from the
-frozen RTL (commit ed5b74f) and ran sign-off whole on each: the pipe passes
-every check but its drop (SIGNOFF FAIL on `ir`), and the engine is SIGNOFF
-OPEN on three listed items. Both levels are routed to GDS at full size with
-one lane per pipe (the sizing decision is in run record R01). The figures
-below come from the layout built from commit 6302fad (later commits change
-documents, the pending list and the record only) and from the sign-off runs
-recorded in `runs/signoff.csv`.
+The engine is **not signed off**. Run R13 laid both levels out again and ran
+sign-off whole on each: the pipe gives SIGNOFF PASS, and the engine SIGNOFF
+FAIL on two items, setup 1.0 ps short on one endpoint (`tx3_ready`) and the
+levels check, because the pipe's GDS was written again after its run. Both
+levels are routed to GDS at full size with one lane per pipe (the sizing
+decision is in run record R01).
 
-Closed in R12: the pipe's timing views against flat timing and the flow
-(correlation table in run record R12), flat timing in every mode and corner,
-insertion delay and skew through the hierarchy, the pipe's utilization and
-outline, the flow's own timing of the final engine, the 545 drivers without
-parasitics, six of the eleven surviving mutants, and the engine's hand-off
-views (`make handoff`).
+The RTL is frozen at commit 23adfad (run R13), which fixed the two faults of
+review rows C7 and C8 and the table write's admission hold. The figures
+below come from the layout built at commit ea574f4 (the pipe at 7aceb23,
+and again at 132225b with the same DEF, netlist and extraction) and from the
+sign-off runs of commit 132225b recorded in `runs/signoff.csv`. Later commits
+change documents and the pending list, and commit 0c0f69c the `tx3_ready`
+input buffer, which this build does not carry.
 
-Open, each in `signoff/pending` with its figure (R12):
+Closed in R13: the transmit rate (review row C7) and one write-back entry per
+macro (row C8), the pipe's drop, via resistance in the flow's extraction, the
+pipe's whole sign-off (SIGNOFF PASS), every own check of the layout, and CI
+from a fresh clone in 39 minutes.
 
-- Transmit rate at the peak workload 94.53% against 99%: with one command
-  waiting in a lane's register the frozen RTL lowers `rx*_ready` every other
-  cycle (review row C7).
-- A lane has one write-back entry for its five macros, where the
-  specification gives one per macro; bench run `writeback_queue` fails and is
-  kept as a listed miss (`make bench-misses`, review row C8).
-- Pipe drop 0.71% against its 0.4% share, in the channel between the west
-  ways and the path table; the engine's 1.67% makes 2.38% in all against 2.4%.
-- Engine setup -3.0 ps at SS on `tx3_ready` in sign-off, where the flow reads
-  +9.8 ps: the flow's final extraction gives vias no resistance.
-- The stuck-at ATPG trial did not finish on a pipe netlist (run record R12),
-  so the engine's test coverage is not known.
-- The engine's MBIST drop run and the summed-drop script were not run on the
-  R12 build. CI has not been timed in its new lanes.
+Open (the first two stand in `signoff/pending` with their figures, R13):
 
-Five mutants survive, each argued in run record R12 to change nothing that
-the specification defines at a port. Flat hold at FF has 1.1 ps of margin.
+- Engine setup -1.0 ps at SS on `tx3_ready` into `u_pipe3` (one endpoint,
+  func, capture and mbist). Commit 0c0f69c gives that pin a BUFx3_SL input
+  buffer, with which sign-off's slack check passes on a copy of the build
+  (+2.3 ps); the build here predates it, and the engine's whole run on it is
+  the next step.
+- Engine levels check: the pipe's GDS was written again (new date, same DEF,
+  netlist and extraction) after the pipe's whole run, so no pipe run has
+  judged that file.
+- The stuck-at coverage of the pipe is not known: the test generator
+  finished on nine units one at a time (test note, section 5.4).
+- The integration note still gives the figures of runs R11 and R12, and the
+  engine's timing views have not been timed against flat timing.
+
+Engine mutant 29 survives on an argument in run record R13, beside four of
+R12's. Flat hold at FF has 1.4 ps of margin.
 
 Table 1 gives each target of the requirements against the latest measured
 figure and the run or check that produced it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 678 ps at SS, every mode | pipe +15.7 ps; engine -3.0 ps by sign-off; flat +9.1 ps | R12 |
-| Engine size | about 315,000 placed cells | 372,562 cells in the engine (4 pipes and the top) as routed | R12 |
-| Cells per level | about 110,000 synthesized at most | pipe 61,964, top 23,732 | R11, R12 |
-| Transmit rate at peak load | at least 99% of beats per cycle | 94.53% (miss) | bench `workload`, R12 |
-| Lane latency | at most 15 cycles | 14 | bench `workload`, R12 |
-| MBIST length | under 25,000 cycles | 21,582 (upper bound, TAP polling), RTL and routed netlists | bench `mbist`, R12 |
-| Partition utilization | 63%, aspect about 1.2:1 | 62.6% routed; aspect 1.23 | R12 |
-| SLVT share | at most 32% of cells | 7.8% of the engine (pipe 6.2%, top 16.4%) | R12 |
-| Insertion delay, skew | 650 ps, 120 ps through the hierarchy | 564.4 ps, 26.2 ps at SS; 388.1 ps, 25.7 ps at FF | R12 |
-| Static IR drop | 3% at 1.25 times peak, 2.4% summed at the workload | pipe 0.71% (miss of its 0.4% share, 0.49% in MBIST); engine 1.67%; sum 2.38% | R12 |
-| Hold | met at SS and FF | pipe +4.9 ps; engine +8.5 ps by sign-off; flat +1.1 ps at FF | R12 |
-| Scan | 16 chains a pipe, 8 at the top, within 2% | pipe 1,073 to 1,074 flops, top 1,211 to 1,212 | R04, R12 gate-level run |
-| Mutants | 26 of 30, and 14 of 20 in control | engine 27 and 19; pipe 29 and 20 | R12 |
+| Clock | 678 ps at SS, every mode | pipe +13.8 ps; engine -1.0 ps (one endpoint) by sign-off; flat +7.1 ps | R13 |
+| Engine size | about 315,000 placed cells | 383,122 cells in the engine (4 pipes and the top) as routed | R13 |
+| Cells per level | about 110,000 synthesized at most | pipe 64,789, top 23,732 | R13 |
+| Transmit rate at peak load | at least 99% of beats per cycle | 99.22% | bench `workload`, R13 |
+| Lane latency | at most 15 cycles | 14 | bench `workload`, R13 |
+| MBIST length | under 25,000 cycles | 21,582 (upper bound, TAP polling), RTL and routed netlists | bench `mbist`, R13 gate-level run |
+| Partition utilization | 63%, aspect about 1.2:1 | 62.9% routed; aspect 1.23 | R13 |
+| SLVT share | at most 32% of cells | 8.6% of the engine (pipe 7.9%, top 12.1%) | R13 |
+| Insertion delay, skew | 650 ps, 120 ps through the hierarchy | 577.5 ps, 43.3 ps at SS; 395.7 ps, 31.7 ps at FF | R13 |
+| Static IR drop | 3% at 1.25 times peak, 2.4% summed at the workload | pipe 0.20% (0.20% in MBIST); engine 0.76% (0.77% in MBIST); sum 0.96% (0.97% in MBIST) | R13 |
+| Hold | met at SS and FF | pipe +4.9 ps; engine +3.4 ps by sign-off; flat +1.4 ps at FF | R13 |
+| Scan | 16 chains a pipe, 8 at the top, within 2% | pipe 1,108 to 1,109 flops, top 1,211 to 1,212 | R13 gate-level run |
+| Mutants | 26 of 30, and 14 of 20 in control | engine 26 and 19; pipe 29 and 20 | R13 |
 
 ## Building and testing
 
@@ -89,13 +91,15 @@ The tools the project needs are the sign-off command `signoff` and the
 synthesis, layout, simulation and equivalence tools listed with their
 versions in [tools/README.rst](tools/README.rst), plus OpenROAD,
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys and KLayout.
+The run records' drop maps (`flow/drop_map.py`) need Python with numpy and
+matplotlib (Debian `python3-matplotlib`); nothing else reads them.
 
 | Command | What it does |
 |---|---|
-| `make test` | every check that CI runs (`.ci/run` calls it): function checks beside the layout, each level's early constraint check from its placement on, then the checks of the routed layouts; in one lane it took 101 minutes (R10), and the lanes are not yet timed |
+| `make test` | every check that CI runs (`.ci/run` calls it): function checks beside the layout, each level's early constraint check from its placement on, then the checks of the routed layouts; 18 steps in 38.9 minutes from a fresh clone of ea574f4 (R13), while the pipe's sign-off shared the machine |
 | `make unit` | unit testbenches under `tests/unit` |
 | `make bench` | the engine testbench runs in the four-state simulator |
-| `make bench-misses` | the listed bench misses, each expected to fail |
+| `make bench-misses` | the listed bench misses, each expected to fail (none listed since R13) |
 | `make bench-verilator` | the same runs compiled, as sign-off runs them |
 | `make synth` | synthesis of both levels |
 | `make place-pipe abstract-pipe place-engine` | layout to placement and the pipe's views |
