@@ -707,7 +707,8 @@ the view hides the pipe's own tree. The same transmit flops bound the pipe's
 hold at FF and the engine's setup at SS, so the pipe's layout repairs setup
 on ``tx*_ready`` against 430 ps and its ECO repairs hold against 420 ps, which
 left 19.6 ps of setup at 400 ps and 3.6 ps of hold in run R13. The engine's
-``tx*_ready`` input buffers are BUFx12f_SL for the same reason. The
+``tx*_ready`` input buffers are set by its ECO for the same reason (BUFx2_L
+on the west pipes, BUFx2_SL and BUFx3_SL on the east ones). The
 EtherType bytes of ``rx*_data`` (12, 13, 16 and 17) also feed the
 ``rx*_ready`` decision (3.2), and layout repairs them against 375 ps. Table 13
 gives the pipe's budgets.
