@@ -54,10 +54,15 @@ signoff-function: signoff-lock
 
 # Whole sign-off: every level rebuilt to GDS with its ECO stage and the
 # engine's hand-off views written, sign-off run whole on each, the pipe first
-# since the top reads its run, then the project's own checks. Each sign-off run records its figures. Every step
-# runs; the closing line counts the misses.
-SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS = level-checks gate summed-drop
+# since the top reads its run, then the project's own checks. Each sign-off
+# run records its figures; SIGNOFF_RELEASE=1 applies the release bars too,
+# under which an open item fails. Every step runs; the closing line counts
+# the misses.
+SIGNOFF_JOBS_mup_pipe   ?= 8
+SIGNOFF_JOBS_mup_engine ?= 12
+SIGNOFF_STEPS    = level-checks gate summed-drop
+SIGNOFF_RELEASE ?=
+SIGNOFF_FLAGS    = --record $(if $(SIGNOFF_RELEASE),--release)
 
 .PHONY: signoff
 signoff: signoff-lock
@@ -65,7 +70,8 @@ signoff: signoff-lock
 	$(MAKE) --no-print-directory gate-scan handoff
 	@failed=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > build/signoff_$$level.log 2>&1 \
+	  jobs=$(SIGNOFF_JOBS_mup_pipe); [ $$level = mup_engine ] && jobs=$(SIGNOFF_JOBS_mup_engine); \
+	  $(SIGNOFF) run signoff/$$level.toml -j $$jobs $(SIGNOFF_FLAGS) > build/signoff_$$level.log 2>&1 \
 	    || failed=$$((failed + 1)); \
 	  tail -1 build/signoff_$$level.log; \
 	done; \

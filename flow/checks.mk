@@ -158,13 +158,48 @@ utilization: $(CHECK_PIPE_DEF) $(CHECK_ENGINE_DEF)
 	$(call check_run,$(CHECK_DIR)/utilization.log,$(CHECK_SHARE) utilization,utilization); \
 	[ $$failed -eq 0 ]
 
+# Both levels' GDS files carry no dates, so that a plain SHA-256 names
+# each layout (flow/gds_stream.py writes them)
+GDS_CHECK_FILES ?= build/mup_pipe/final.gds build/mup_engine/final.gds
+
+.PHONY: gds-check gds-repeat
+gds-check: $(GDS_CHECK_FILES)
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	$(call check_run,$(CHECK_DIR)/gds.log,(for file in $(GDS_CHECK_FILES); do \
+	  python3 flow/gds_checksum.py $$file || exit 1; done; \
+	  echo "CHECK PASS gds: $(words $(GDS_CHECK_FILES)) files without dates"),gds-check); \
+	[ $$failed -eq 0 ]
+
+# The pipe's final DEF streamed twice by the flow, a second apart, and each
+# stream written again without dates: the flow's two streams must differ
+# (else the run shows nothing) and the two undated files must be equal
+GDS_REPEAT_DIR = $(CHECK_DIR)/gds_repeat
+
+gds-repeat: $(mup_pipe_RESULTS)/6_final.def
+	@rm -rf $(GDS_REPEAT_DIR); mkdir -p $(GDS_REPEAT_DIR)
+	@for stream in a b; do \
+	  $(mup_pipe_FLOW) do-gds-merged GDS_MERGED_FILE=$(PROJECT_ROOT)/$(GDS_REPEAT_DIR)/flow_$$stream.gds \
+	    > $(GDS_REPEAT_DIR)/flow_$$stream.log 2>&1 || { tail -20 $(GDS_REPEAT_DIR)/flow_$$stream.log; exit 1; }; \
+	  $(KLAYOUT) -zz -r flow/gds_stream.py -rd in_gds=$(GDS_REPEAT_DIR)/flow_$$stream.gds \
+	    -rd out_gds=$(GDS_REPEAT_DIR)/undated_$$stream.gds >> $(GDS_REPEAT_DIR)/flow_$$stream.log 2>&1 \
+	    || { tail -5 $(GDS_REPEAT_DIR)/flow_$$stream.log; exit 1; }; \
+	  sleep 2; \
+	done
+	@cd $(GDS_REPEAT_DIR) && sha256sum flow_a.gds flow_b.gds undated_a.gds undated_b.gds | tee sha256.txt
+	@if cmp -s $(GDS_REPEAT_DIR)/flow_a.gds $(GDS_REPEAT_DIR)/flow_b.gds; then \
+	  echo "CHECK FAIL gds-repeat: the flow's two streams are equal, so the run shows nothing"; exit 1; \
+	elif ! cmp -s $(GDS_REPEAT_DIR)/undated_a.gds $(GDS_REPEAT_DIR)/undated_b.gds; then \
+	  echo "CHECK FAIL gds-repeat: the undated streams differ"; exit 1; \
+	else echo "CHECK PASS gds-repeat: two streams of the pipe, one SHA-256 once undated"; fi
+
 # Every check runs, and the summary counts the misses
 level-checks:
 	@failed=0; \
-	for check in flat-timing clock-hierarchy slvt-share utilization; do \
+	for check in flat-timing clock-hierarchy slvt-share utilization gds-check; do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "level-checks: $$failed of 4 failed"; [ $$failed -eq 0 ]
+	echo "level-checks: $$failed of 5 failed"; [ $$failed -eq 0 ]
 
 # -----------------------------------------------------------------------------
 # Summed drop
@@ -199,8 +234,8 @@ mbist-drop:
 # -----------------------------------------------------------------------------
 
 # Each check must fail once on a broken input: limits no layout can meet, a
-# pipe extraction without one loaded net, or a level's report without its
-# drop figure
+# pipe extraction without one loaded net, a level's report without its
+# drop figure, or the flow's own dated stream of the pipe
 .PHONY: level-checks-negative
 level-checks-negative:
 	@mkdir -p $(CHECK_DIR)/negative
@@ -214,7 +249,8 @@ level-checks-negative:
 	           "utilization CHECK_UTILIZATION_TARGETS=mup_pipe=65" \
 	           "utilization CHECK_ASPECT_PCT=0" \
 	           "summed-drop DROP_LIMIT_PCT=0.001" \
-	           "summed-drop DROP_CASES=workload=$(CHECK_DIR)/negative/no_drop.json,$(CHECK_DIR)/negative/no_drop.json"; do \
+	           "summed-drop DROP_CASES=workload=$(CHECK_DIR)/negative/no_drop.json,$(CHECK_DIR)/negative/no_drop.json" \
+	           "gds-check GDS_CHECK_FILES=$(CHECK_PIPE_BASE)/6_final.gds"; do \
 	  set -- $$run; \
 	  log=$(CHECK_DIR)/negative/$$1.log; \
 	  if ! $(MAKE) --no-print-directory CHECK_DIR=$(CHECK_DIR)/negative $$run > $$log 2>&1 \

@@ -139,8 +139,12 @@ cts-engine: $(mup_engine_WORK)/handoff.stamp
 
 # Detailed routing runs on its own thread count, fixed so that a run repeats
 # exactly. The final stage fills, extracts and streams the GDS; the hand-off
-# copies under build/LEVEL/ are what sign-off and the top read.
+# copies under build/LEVEL/ are what sign-off and the top read. The GDS is
+# written again without dates (flow/gds_stream.py), so that a level laid
+# out again from the same database gives the same file byte for byte; an
+# unchanged file keeps its date, and the top does not merge it again.
 ROUTE_CORES ?= 8
+KLAYOUT     ?= klayout
 
 .PHONY: route route-pipe route-engine final final-pipe final-engine
 route: route-pipe route-engine
@@ -167,7 +171,7 @@ ECO_INPUTS_mup_engine = flow/eco.tcl flow/mup_engine/clock_balance.tcl flow/hold
 # The ECO stage repairs the routed database with the first final stage's
 # extraction and routes the changed nets again; the final stage then runs
 # once more on its result.
-HANDOFF_FILES = def gds v spef sdc
+HANDOFF_FILES = def v spef sdc
 PIPE_MACRO_LIBS   = "$(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram7_64x256.lib" \
                     "$(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram7_64x256.lib"
 ENGINE_MACRO_LIBS = "$(ASAP7_LIBS)/fakeram7_2048x39.lib $(PIPE_DIR)/mup_pipe_slow.lib" \
@@ -201,6 +205,12 @@ $$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_3_fillcell.odb build/$(1)/eco.i
 final-$(2): route-$(2) $$($(1)_RESULTS)/5_4_eco.odb
 	$$($(1)_FLOW) NUM_CORES=$(ROUTE_CORES) finish > build/$(1)/finish.log 2>&1 || (tail -30 build/$(1)/finish.log; exit 1)
 	for kind in $(HANDOFF_FILES); do cp $$($(1)_RESULTS)/6_final.$$$$kind build/$(1)/final.$$$$kind || exit 1; done
+	$(KLAYOUT) -zz -r flow/gds_stream.py -rd in_gds=$$($(1)_RESULTS)/6_final.gds -rd out_gds=build/$(1)/final.gds.new \
+	  > build/$(1)/gds_stream.log 2>&1 || (cat build/$(1)/gds_stream.log; exit 1)
+	python3 flow/gds_checksum.py build/$(1)/final.gds.new --name final.gds > build/$(1)/final.gds.sha256
+	if cmp -s build/$(1)/final.gds.new build/$(1)/final.gds; then rm build/$(1)/final.gds.new; \
+	else mv build/$(1)/final.gds.new build/$(1)/final.gds; fi
+	cat build/$(1)/final.gds.sha256
 endef
 # The pipe's hold repair may use delay cells too, and keeps a margin of 4 ps,
 # which is what the flow and sign-off differ by, since the transmit flops'

@@ -1,7 +1,13 @@
 #!/usr/bin/env python3
 # =============================================================================
-# gds_checksum.py       SHA-256 of a GDS with its dates zeroed
+# gds_checksum.py       SHA-256 of a GDS that carries no dates
 # =============================================================================
+#
+# The levels' GDS files are written without dates (flow/gds_stream.py), so
+# that two streams of one layout are equal byte for byte and a plain SHA-256
+# names the layout. This walks the file's records, fails on a date that is
+# not zero, a malformed record or data after the end of the library, and
+# prints the SHA-256 of the whole file.
 
 import argparse
 import hashlib
@@ -13,13 +19,13 @@ BGNSTR = 0x05
 DATE_BYTES = 24
 
 
-def undated_digest(path):
-    """SHA-256 of the stream with the BGNLIB and BGNSTR dates set to zero,
-    and the number of date records zeroed."""
+def plain_digest(path):
+    """SHA-256 of the file, after checking that every date record is zero.
+    Returns the digest and the number of date records read."""
     with open(path, "rb") as handle:
-        data = bytearray(handle.read())
+        data = handle.read()
     offset = 0
-    zeroed = 0
+    dates = 0
     libraries = 0
     ended = False
     size = len(data)
@@ -31,8 +37,10 @@ def undated_digest(path):
         if record == BGNLIB or record == BGNSTR:
             if length != 4 + DATE_BYTES:
                 raise ValueError("date record of %d bytes at byte %d" % (length, offset))
-            data[offset + 4:offset + length] = bytes(DATE_BYTES)
-            zeroed += 1
+            if any(data[offset + 4:offset + length]):
+                raise ValueError("dated %s record at byte %d"
+                                 % ("BGNLIB" if record == BGNLIB else "BGNSTR", offset))
+            dates += 1
             libraries += record == BGNLIB
         offset += length
         if record == ENDLIB:
@@ -44,7 +52,7 @@ def undated_digest(path):
         raise ValueError("data after ENDLIB")
     if libraries != 1:
         raise ValueError("%d BGNLIB records" % libraries)
-    return hashlib.sha256(data).hexdigest(), zeroed
+    return hashlib.sha256(data).hexdigest(), dates
 
 
 def main():
@@ -53,11 +61,12 @@ def main():
     parser.add_argument("--name", help="file name to print beside the digest")
     options = parser.parse_args()
     try:
-        digest, zeroed = undated_digest(options.gds)
+        digest, dates = plain_digest(options.gds)
     except (OSError, ValueError) as error:
-        sys.exit("gds checksum: FAIL %s: %s" % (options.gds, error))
+        print("CHECK FAIL gds checksum %s: %s" % (options.gds, error))
+        sys.exit(1)
     print("%s  %s" % (digest, options.name or options.gds))
-    print("gds checksum: %d date records zeroed" % zeroed, file=sys.stderr)
+    print("gds checksum: %d date records, all zero" % dates, file=sys.stderr)
 
 
 if __name__ == "__main__":

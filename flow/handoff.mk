@@ -13,12 +13,12 @@ HANDOFF_MODES    = func shift capture mbist
 
 HANDOFF_VIEWS    = mup_engine.lef mup_engine_ss.lib mup_engine_tt.lib mup_engine_ff.lib mup_engine.v \
                    mup_engine_ss.spef mup_engine_ff.spef mup_engine.gds mup_engine_integration.sdc \
-                   mup_engine_pins.csv mup_engine_gds_undated.sha256
+                   mup_engine_pins.csv mup_engine_gds.sha256
 HANDOFF_CHAINS   = $(foreach chain,$(shell seq -w 0 23),scan/chain_$(chain).txt)
 
 # Small text views, committed under handoff/ by handoff-commit
 HANDOFF_COMMITTED = mup_engine.lef mup_engine_integration.sdc mup_engine_pins.csv manifest.txt \
-                    mup_engine_gds_undated.sha256
+                    mup_engine_gds.sha256
 
 .PHONY: handoff handoff-copies handoff-abstract handoff-timing handoff-pins handoff-integration \
         handoff-manifest handoff-commit chain-files
@@ -110,9 +110,9 @@ chain-files:
 
 handoff-manifest: handoff-integration chain-files
 	python3 flow/gds_checksum.py $(HANDOFF_DIR)/mup_engine.gds --name mup_engine.gds \
-	  > $(HANDOFF_DIR)/mup_engine_gds_undated.sha256
+	  > $(HANDOFF_DIR)/mup_engine_gds.sha256
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" \
-	  --undated mup_engine_gds_undated.sha256 $(HANDOFF_VIEWS) $(HANDOFF_CHAINS)
+	  --gds-checksum mup_engine_gds.sha256 $(HANDOFF_VIEWS) $(HANDOFF_CHAINS)
 
 # -----------------------------------------------------------------------------
 # Committed views

@@ -19,8 +19,9 @@ NOTES = [
     "The abstract blocks M1 to M7 over the whole engine. M8 and M9 carry only the engine's supply "
     "straps, which the abstract gives as VDD and VSS pins, so that the chip's straps can join them.",
     "The pin table lists the signal pins. The supply pins are the M8 and M9 straps of the abstract.",
-    "The GDS differs between identical builds only in the dates of its BGNLIB and BGNSTR records, "
-    "so its second checksum is taken with those dates zeroed.",
+    "The GDS is written without dates (every BGNLIB and BGNSTR date is zero), so two streams of one "
+    "layout are equal byte for byte, and its SHA-256 above is a plain checksum of the file. "
+    "mup_engine_gds.sha256 holds the same checksum.",
     "The scan chain files give every engine chain in shift order, from scan_in to scan_out.",
 ]
 
@@ -48,7 +49,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--run", required=True)
-    parser.add_argument("--undated", required=True, help="checksum file of the GDS with its dates zeroed")
+    parser.add_argument("--gds-checksum", required=True,
+                        help="checksum file of the GDS, written by gds_checksum.py, relative to --dir")
     parser.add_argument("files", nargs="+", help="views, relative to --dir")
     options = parser.parse_args()
     if not options.run.strip():
@@ -66,11 +68,14 @@ def main():
     if sha256(corners[0]) != sha256(corners[1]):
         sys.exit("handoff manifest: FAIL the SS and FF extractions differ")
 
-    with open(os.path.join(options.dir, options.undated)) as handle:
+    # The checksum file must name the GDS as listed, with the same digest
+    with open(os.path.join(options.dir, options.gds_checksum)) as handle:
         fields = handle.read().split()
     if len(fields) != 2 or len(fields[0]) != 64:
-        sys.exit("handoff manifest: FAIL unreadable %s" % options.undated)
-    rows.append(("%s (dates zeroed)" % fields[1], "", fields[0]))
+        sys.exit("handoff manifest: FAIL unreadable %s" % options.gds_checksum)
+    listed = {name: digest for name, _, digest in rows}
+    if listed.get(fields[1]) != fields[0]:
+        sys.exit("handoff manifest: FAIL %s does not match the SHA-256 of %s" % (options.gds_checksum, fields[1]))
 
     width = max(len(row[0]) for row in rows)
     size_width = max(len(row[1]) for row in rows)

@@ -99,7 +99,8 @@ reason = "a lockup latch ends every scan chain, as the test plan requires"
 
 # Committed by make handoff-commit and compared with build/handoff/, as make
 # handoff last wrote it. The manifest is left out, because its commit line
-# changes with every commit and its plain GDS checksum with every stream-out.
+# changes with every commit. The GDS is written without dates, so its
+# checksum names the layout.
 [[rebuilt]]
 committed = "handoff/mup_engine.lef"
 built     = "build/handoff/mup_engine.lef"
@@ -113,8 +114,8 @@ committed = "handoff/mup_engine_pins.csv"
 built     = "build/handoff/mup_engine_pins.csv"
 
 [[rebuilt]]
-committed = "handoff/mup_engine_gds_undated.sha256"
-built     = "build/handoff/mup_engine_gds_undated.sha256"
+committed = "handoff/mup_engine_gds.sha256"
+built     = "build/handoff/mup_engine_gds.sha256"
 
 [[rebuilt]]
 committed = "handoff/scan/*.txt"
