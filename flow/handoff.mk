@@ -128,3 +128,56 @@ handoff-commit:
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/
 	rm -f handoff/scan/chain_*.txt
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_CHAINS)) handoff/scan/
+
+# -----------------------------------------------------------------------------
+# Views against flat timing
+# -----------------------------------------------------------------------------
+
+# The engine's Liberty views at SS and FF and its flat timing on the same
+# build, timed under the integration constraints' clocks and functional
+# case values with each port's budget left to the chip, so that every port
+# shows the engine's own share, and with the engine's on-chip variation
+# derates on both (flow/port_timing.tcl). Each class must agree within
+# 10 ps. The scan inputs, core_rst_n and trst_n have no hold relation in
+# the engine's constraints or the integration constraints, and their views
+# carry no hold arc.
+VIEWS_FLAT_DIR ?= $(HANDOFF_DIR)/views_flat
+VIEWS_FLAT_TOLERANCE ?= 10
+VIEWS_FLAT_NO_HOLD = scan_in* core_rst_n trst_n
+
+.PHONY: views-vs-flat views-vs-flat-negative
+views-vs-flat:
+	@mkdir -p $(VIEWS_FLAT_DIR)
+	@for corner in SS FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  PORT_SOURCE=view PORT_CORNER=$$corner VIEW_LIB=$(HANDOFF_DIR)/mup_engine_$$lower.lib \
+	  ENGINE_NETLIST=$(HANDOFF_DIR)/mup_engine.v INTEGRATION_SDC=$(HANDOFF_SDC) \
+	  OUT_CSV=$(VIEWS_FLAT_DIR)/view_$$lower.csv FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/port_timing.tcl \
+	    > $(VIEWS_FLAT_DIR)/view_$$lower.log 2>&1 & view=$$!; \
+	  PORT_SOURCE=flat PORT_CORNER=$$corner ENGINE_NETLIST=$(ENGINE_DIR)/final.v PIPE_NETLIST=$(PIPE_DIR)/final.v \
+	  ENGINE_SPEF=$(ENGINE_DIR)/final.spef PIPE_SPEF=$(PIPE_DIR)/final.spef INTEGRATION_SDC=$(HANDOFF_SDC) \
+	  OUT_CSV=$(VIEWS_FLAT_DIR)/flat_$$lower.csv FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/port_timing.tcl \
+	    > $(VIEWS_FLAT_DIR)/flat_$$lower.log 2>&1; flat=$$?; \
+	  wait $$view; view=$$?; \
+	  for kind in view flat; do \
+	    grep -E '^(port timing|FAIL|CHECK)' $(VIEWS_FLAT_DIR)/$${kind}_$$lower.log \
+	      || tail -5 $(VIEWS_FLAT_DIR)/$${kind}_$$lower.log; \
+	  done; \
+	  [ $$view -eq 0 ] && [ $$flat -eq 0 ] || { echo "CHECK FAIL views-vs-flat: a timing run at $$corner failed"; exit 1; }; \
+	done
+	python3 tests/view_flat_compare.py --tolerance $(VIEWS_FLAT_TOLERANCE) --out $(VIEWS_FLAT_DIR)/compare.txt \
+	  $(foreach pattern,$(VIEWS_FLAT_NO_HOLD),--no-hold '$(pattern)') \
+	  --case SS=$(VIEWS_FLAT_DIR)/view_ss.csv,$(VIEWS_FLAT_DIR)/flat_ss.csv \
+	  --case FF=$(VIEWS_FLAT_DIR)/view_ff.csv,$(VIEWS_FLAT_DIR)/flat_ff.csv
+
+# The comparison must fail on a view whose tx*_ready setup slack is 25 ps off
+views-vs-flat-negative:
+	@awk -F, 'BEGIN { OFS = "," } NR > 1 && $$2 == "tx_ready" && $$5 != "NA" { $$5 += 25 } { print }' \
+	  $(VIEWS_FLAT_DIR)/view_ss.csv > $(VIEWS_FLAT_DIR)/view_ss_broken.csv
+	@if python3 tests/view_flat_compare.py --tolerance $(VIEWS_FLAT_TOLERANCE) --out $(VIEWS_FLAT_DIR)/negative.txt \
+	  $(foreach pattern,$(VIEWS_FLAT_NO_HOLD),--no-hold '$(pattern)') \
+	  --case SS=$(VIEWS_FLAT_DIR)/view_ss_broken.csv,$(VIEWS_FLAT_DIR)/flat_ss.csv > $(VIEWS_FLAT_DIR)/negative.log; then \
+	  echo "views-vs-flat-negative: FAIL, the comparison passed a view 25 ps off"; exit 1; \
+	else grep '^FAIL' $(VIEWS_FLAT_DIR)/negative.log; echo "views-vs-flat-negative: failed, as it must"; fi
