@@ -55,14 +55,11 @@ signoff-function: signoff-lock
 # Whole sign-off: every level rebuilt to GDS with its ECO stage and the
 # engine's hand-off views written, sign-off run whole on each, the pipe first
 # since the top reads its run, then the project's own checks. Each sign-off
-# run records its figures; SIGNOFF_RELEASE=1 applies the release bars too,
-# under which an open item fails. Every step runs; the closing line counts
-# the misses.
+# run records its figures in runs/signoff.csv. Every step runs; the closing
+# line counts the misses.
 SIGNOFF_JOBS_mup_pipe   ?= 8
 SIGNOFF_JOBS_mup_engine ?= 12
 SIGNOFF_STEPS    = level-checks gate summed-drop
-SIGNOFF_RELEASE ?=
-SIGNOFF_FLAGS    = --record $(if $(SIGNOFF_RELEASE),--release)
 
 .PHONY: signoff
 signoff: signoff-lock
@@ -71,7 +68,7 @@ signoff: signoff-lock
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  jobs=$(SIGNOFF_JOBS_mup_pipe); [ $$level = mup_engine ] && jobs=$(SIGNOFF_JOBS_mup_engine); \
-	  $(SIGNOFF) run signoff/$$level.toml -j $$jobs $(SIGNOFF_FLAGS) > build/signoff_$$level.log 2>&1 \
+	  $(SIGNOFF) run signoff/$$level.toml -j $$jobs --record > build/signoff_$$level.log 2>&1 \
 	    || failed=$$((failed + 1)); \
 	  tail -1 build/signoff_$$level.log; \
 	done; \
@@ -81,6 +78,23 @@ signoff: signoff-lock
 	  tail -1 build/signoff_$$step.log; \
 	done; \
 	echo "signoff: $$failed of $$(( $(words $(LEVELS) $(SIGNOFF_STEPS)) )) steps failed"; [ $$failed -eq 0 ]
+
+# Release: each level judged whole again under the release bars, on the
+# build and the committed record of make signoff (a release run compares
+# its figures with the record and writes none). The recorded runs' reports
+# are kept under build/signoff/record_LEVEL; nothing may be open.
+.PHONY: release
+release: signoff-lock
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  [ -f build/signoff/$$level/report.json ] && { rm -rf build/signoff/record_$$level; \
+	    cp -r build/signoff/$$level build/signoff/record_$$level; }; \
+	  jobs=$(SIGNOFF_JOBS_mup_pipe); [ $$level = mup_engine ] && jobs=$(SIGNOFF_JOBS_mup_engine); \
+	  $(SIGNOFF) run signoff/$$level.toml -j $$jobs --release > build/signoff_release_$$level.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  tail -1 build/signoff_release_$$level.log; \
+	done; \
+	echo "release: $$failed of $(words $(LEVELS)) levels failed"; [ $$failed -eq 0 ]
 
 # Placed databases, written as DEF by the flow
 EARLY_DEF_mup_pipe   ?= build/mup_pipe/orfs/results/asap7/mup_pipe/base/3_place.def

@@ -237,7 +237,9 @@ bump-sources:
 # LEF and one Liberty view a corner, each from its own session and from
 # constraints without drivers, so that no driver delay enters the arcs. The
 # top takes the views that exist: a new pipe netlist reaches the top only
-# through make abstract-pipe, which writes them from the saved stage.
+# through make abstract-pipe, which writes them from the saved stage. A view
+# whose content is unchanged keeps its file and date, since the stock flow
+# lays the top out again from synthesis when a LEF it reads is newer.
 PIPE_STAGE ?= 6_final
 PIPE_SPEF   = $(if $(filter 6_final,$(PIPE_STAGE)),STAGE_SPEF=$(mup_pipe_RESULTS)/6_final.spef)
 $(PIPE_VIEWS):
@@ -245,12 +247,19 @@ $(PIPE_VIEWS):
 
 .PHONY: abstract-pipe
 abstract-pipe: $(mup_pipe_RESULTS)/$(PIPE_STAGE).odb
+	rm -rf $(PIPE_DIR)/views.new; mkdir -p $(PIPE_DIR)/views.new
 	for corner in slow typical fast; do \
-	  PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DB=$< $(PIPE_SPEF) VIEW_DIR=$(PIPE_DIR) VIEW_CORNER=$$corner \
+	  PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DB=$< $(PIPE_SPEF) VIEW_DIR=$(PIPE_DIR)/views.new VIEW_CORNER=$$corner \
 	  SDC_NO_DRIVERS=1 FLOW_HOME=$(FLOW_HOME) \
 	  $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) flow/abstract.tcl \
 	    > $(PIPE_DIR)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
+	@for view in $(notdir $(PIPE_VIEWS)); do \
+	  [ -s $(PIPE_DIR)/views.new/$$view ] || { echo "abstract-pipe: no $$view written"; exit 1; }; \
+	  if cmp -s $(PIPE_DIR)/views.new/$$view $(PIPE_DIR)/$$view; then echo "abstract-pipe: $$view unchanged"; \
+	  else mv $(PIPE_DIR)/views.new/$$view $(PIPE_DIR)/$$view; echo "abstract-pipe: $$view written"; fi; \
+	done
+	rm -rf $(PIPE_DIR)/views.new
 
 # -----------------------------------------------------------------------------
 # Timing of a saved stage
