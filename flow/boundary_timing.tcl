@@ -14,29 +14,7 @@ set corner $::env(FLAT_CORNER)
 if {$setup eq "flat"} {
   source [file join [file dirname [info script]] flat_design.tcl]
 } else {
-  set platform $::env(FLOW_HOME)/platforms/asap7
-  set lib_dir  $platform/lib/NLDM
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  read_liberty $lib_dir/fakeram7_2048x39.lib
-  read_liberty $::env(PIPE_VIEW_DIR)/mup_pipe_[dict get {SS slow FF fast} $corner].lib
-
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  read_lef $platform/lef/fakeram7_2048x39.lef
-  read_lef $::env(PIPE_VIEW_DIR)/mup_pipe.lef
-  read_def $::env(ENGINE_DEF)
-
-  set ::clock_tree_built 1
-  read_spef $::env(ENGINE_SPEF)
-  read_sdc $::env(ENGINE_SDC)
-  read_spef $::env(ENGINE_SPEF)
+  source [file join [file dirname [info script]] engine_views_design.tcl]
 }
 
 # -----------------------------------------------------------------------------

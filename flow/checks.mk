@@ -262,3 +262,47 @@ level-checks-negative:
 	  fi; \
 	done; \
 	echo "level-checks-negative: $$failed checks passed a broken input"; [ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# tx*_ready trace
+# -----------------------------------------------------------------------------
+
+# Each tx*_ready pin's slack in every mode, setup at SS and hold at FF, in
+# the layout's timer and in OpenROAD, on the engine's DEF with the pipes'
+# views and one extraction (READY_SPEF: the flow's by default, or the one
+# that sign-off wrote), and flat through both levels in the layout's timer
+# (timer "flat"), with each worst path arc by arc under
+# $(READY_DIR)/TIMER_MODE_CORNER.txt. Not a pass or fail check: the table
+# sets the timers, the extractions and flat timing side by side.
+READY_DIR    ?= $(CHECK_DIR)/ready
+READY_SPEF   ?= $(ENGINE_DIR)/final.spef
+READY_PIPE_SPEF ?= $(PIPE_DIR)/final.spef
+READY_MODES  ?= func capture mbist shift
+READY_TIMERS ?= layout openroad flat
+
+.PHONY: ready-trace
+ready-trace:
+	@mkdir -p $(READY_DIR)
+	@for timer in $(READY_TIMERS); do \
+	  exe=$(PNR_EXE); [ $$timer = openroad ] && exe=$(VIEWER); \
+	  for mode in $(READY_MODES); do \
+	    for corner in SS FF; do \
+	      tag=$${timer}_$${mode}_$$(echo $$corner | tr A-Z a-z); \
+	      setup=views; [ $$timer = flat ] && setup=flat; \
+	      READY_SETUP=$$setup $(CHECK_FLAT_ENV) \
+	      FLAT_CORNER=$$corner ENGINE_DEF=$(ENGINE_DIR)/final.def ENGINE_SPEF=$(READY_SPEF) PIPE_SPEF=$(READY_PIPE_SPEF) \
+	      ENGINE_SDC=constraints/mup_engine.sdc PIPE_VIEW_DIR=$(PIPE_DIR) SIGNOFF_MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
+	      REPORT_FILE=$(READY_DIR)/$$tag.txt $$exe -exit -no_init -threads $(CHECK_THREADS) flow/ready_trace.tcl \
+	        > $(READY_DIR)/$$tag.log 2>&1 & \
+	    done; \
+	    wait; \
+	  done; \
+	done
+	@{ echo "tx*_ready slack (ps), extraction $(READY_SPEF), pipe extraction for flat $(READY_PIPE_SPEF)"; \
+	  printf '%-9s %-8s %-9s %-6s %9s\n' timer mode pin check slack; \
+	  for timer in $(READY_TIMERS); do for mode in $(READY_MODES); do for corner in ss ff; do \
+	    log=$(READY_DIR)/$${timer}_$${mode}_$$corner.log; \
+	    grep -q '^CHECK PASS' $$log || { echo "ready-trace: FAIL $$log"; tail -5 $$log; exit 1; }; \
+	    grep '^READY' $$log | while read tag pin check slack end; do \
+	      printf '%-9s %-8s %-9s %-6s %9s\n' $$timer $$mode $$pin $$check $$slack; done; \
+	  done; done; done; } | tee $(READY_DIR)/table.txt
