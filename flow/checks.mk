@@ -306,3 +306,42 @@ ready-trace:
 	    grep '^READY' $$log | while read tag pin check slack end; do \
 	      printf '%-9s %-8s %-9s %-6s %9s\n' $$timer $$mode $$pin $$check $$slack; done; \
 	  done; done; done; } | tee $(READY_DIR)/table.txt
+
+# -----------------------------------------------------------------------------
+# Boundary classes
+# -----------------------------------------------------------------------------
+
+# The worst path of each pipe-boundary class (flow/boundary_timing.tcl) in
+# every mode, setup at SS and hold at FF: flat through both levels, and on
+# the engine with the pipes' views in the layout's timer and in OpenROAD,
+# with the flow's extraction. Not a pass or fail check: the table sets the
+# three readings side by side.
+BOUNDARY_DIR   ?= $(CHECK_DIR)/boundary
+BOUNDARY_MODES ?= func capture mbist shift
+
+.PHONY: boundary-timing
+boundary-timing: $(CHECK_FLAT_INPUTS)
+	@mkdir -p $(BOUNDARY_DIR)
+	@for reading in flat views openroad; do \
+	  exe=$(PNR_EXE); setup=views; \
+	  [ $$reading = openroad ] && exe=$(VIEWER); [ $$reading = flat ] && setup=flat; \
+	  for mode in $(BOUNDARY_MODES); do \
+	    for corner in SS FF; do \
+	      tag=$${reading}_$${mode}_$$(echo $$corner | tr A-Z a-z); \
+	      BOUNDARY_SETUP=$$setup $(CHECK_FLAT_ENV) FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode \
+	      ENGINE_DEF=$(ENGINE_DIR)/final.def PIPE_VIEW_DIR=$(PIPE_DIR) FLOW_HOME=$(FLOW_HOME) \
+	      REPORT_FILE=$(BOUNDARY_DIR)/$$tag.txt $$exe -exit -no_init -threads $(CHECK_THREADS) flow/boundary_timing.tcl \
+	        > $(BOUNDARY_DIR)/$$tag.log 2>&1 & \
+	    done; \
+	    wait; \
+	  done; \
+	done
+	@{ echo "Worst slack of each pipe-boundary class (ps): setup at SS, hold at FF"; \
+	  printf '%-9s %-8s %-6s %-9s %9s  %s\n' reading mode check class slack path; \
+	  for reading in flat views openroad; do for mode in $(BOUNDARY_MODES); do for corner in ss ff; do \
+	    log=$(BOUNDARY_DIR)/$${reading}_$${mode}_$$corner.log; \
+	    grep -q '^CHECK PASS' $$log || { echo "boundary-timing: FAIL $$log"; tail -5 $$log; exit 1; }; \
+	    check=setup; [ $$corner = ff ] && check=hold; \
+	    grep '^CLASS' $$log | while read tag class side slack path; do \
+	      printf '%-9s %-8s %-6s %-9s %9s  %s\n' $$reading $$mode $$check $$class $$slack "$$path"; done; \
+	  done; done; done; } | tee $(BOUNDARY_DIR)/table.txt
