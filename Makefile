@@ -81,20 +81,21 @@ signoff: signoff-lock
 
 # Release: each level judged whole again under the release bars, on the
 # build and the committed record of make signoff (a release run compares
-# its figures with the record and writes none). The recorded runs' reports
-# are kept under build/signoff/record_LEVEL; nothing may be open.
+# its figures with the record and writes none), each into its own folder,
+# build/signoff/release_LEVEL, so that the recorded runs' reports, which the
+# engine's level check and the summed drop read, stay. Nothing may be open.
+RELEASE_LEVELS ?= $(LEVELS)
+
 .PHONY: release
 release: signoff-lock
 	@failed=0; \
-	for level in $(LEVELS); do \
-	  [ -f build/signoff/$$level/report.json ] && { rm -rf build/signoff/record_$$level; \
-	    cp -r build/signoff/$$level build/signoff/record_$$level; }; \
+	for level in $(RELEASE_LEVELS); do \
 	  jobs=$(SIGNOFF_JOBS_mup_pipe); [ $$level = mup_engine ] && jobs=$(SIGNOFF_JOBS_mup_engine); \
-	  $(SIGNOFF) run signoff/$$level.toml -j $$jobs --release > build/signoff_release_$$level.log 2>&1 \
-	    || failed=$$((failed + 1)); \
+	  $(SIGNOFF) run signoff/$$level.toml -j $$jobs --release --out build/signoff/release_$$level \
+	    > build/signoff_release_$$level.log 2>&1 || failed=$$((failed + 1)); \
 	  tail -1 build/signoff_release_$$level.log; \
 	done; \
-	echo "release: $$failed of $(words $(LEVELS)) levels failed"; [ $$failed -eq 0 ]
+	echo "release: $$failed of $(words $(RELEASE_LEVELS)) levels failed"; [ $$failed -eq 0 ]
 
 # Placed databases, written as DEF by the flow
 EARLY_DEF_mup_pipe   ?= build/mup_pipe/orfs/results/asap7/mup_pipe/base/3_place.def
