@@ -56,8 +56,13 @@ foreach {class how names} $classes {
     }
   }
   if {![llength $paths]} {
-    puts "FAIL  no $side path in class $class"
-    exit 1
+    # The mode's constraints may set no such relation (no hold check on the
+    # lane ports in shift)
+    puts [format "CLASS %-9s %s %8s  %s" $class $side none "no path in mode $::env(SIGNOFF_MODE)"]
+    set report [open $::env(REPORT_FILE) a]
+    puts $report "\n=== $class: no $side path in mode $::env(SIGNOFF_MODE) ==="
+    close $report
+    continue
   }
   set worst [lindex $paths 0]
   set start [get_property $worst startpoint]

@@ -5,7 +5,7 @@ mup_engine,bench_mbist_cycles,21582
 mup_engine,bench_mbist_done_ns,16852
 mup_engine,bench_mbist_start_ns,1610
 mup_engine,bench_tx_beats_per_cycle_pct,99.22
-mup_engine,cell_area_um2,7075.41
+mup_engine,cell_area_um2,7075.43
 mup_engine,core_area_um2,161034
 mup_engine,die_area_um2,163445
 mup_engine,excepted_endpoints,10656
@@ -13,8 +13,8 @@ mup_engine,exceptions,30
 mup_engine,hold_slack_ns,0.003361
 mup_engine,max_delays_ns,18.678
 mup_engine,period_ns,0.678
-mup_engine,power_mw,26.2157
-mup_engine,setup_slack_ns,-0.000997
+mup_engine,power_mw,347.787
+mup_engine,setup_slack_ns,0.002325
 mup_engine,synth_cells,23725
 mup_engine,timed_endpoints,96070
 mup_engine,wire_length_um,547019
