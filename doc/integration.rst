@@ -6,35 +6,31 @@ Tumen-MUP Engine Integration Note
 ===================
 
 This note is for the chip team that places ``mup_engine`` twice on the router
-die. It gives the engine's outline, pins, clock entry, port budgets, reset
-sequence, throughput, power and supply grid as built, and the open items that
-the chip must plan around. Every figure names the run it came from. Run R11
-is the build they were read from: the pipe from commit ed5b74f and the engine from commit
-a634a5a (build A of R11), both signed off whole. Ports, packets and registers
-are defined in Tumen-MUP Engine Interface, and the structure behind them in
-Tumen-MUP Engine Specification.
+die. It gives the engine's outline, pins, clock entry, port budgets, the
+``tx*_ready`` window, its timing views against flat timing, reset sequence,
+throughput, power and supply grid as built, and the limits that the chip must
+plan around. Every figure names the run it came from. Run R14 is the build
+they were read from: both levels laid out from commit 03cbdac, whose layout
+inputs commit b441b49 keeps, and judged whole by sign-off at commit b441b49
+(run record R14); release 1.0 is that build. Ports, packets and registers are defined in
+Tumen-MUP Engine Interface, and the structure behind them in Tumen-MUP Engine
+Specification.
 
-The figures in this note were read from the build of run R11. Run R12
-widened the engine to 945.864 x 172.8 um (pipes 184.086 x 150.12 um), rebuilt
-the clock tree (insertion 564.4 ps and skew 26.2 ps at SS, 388.1 ps and
-25.7 ps at FF) and the hand-off views under ``handoff/``; where a figure here
-differs from run record R12, the record stands until this note is reissued.
+The routed engine (``handoff/mup_engine.lef``, and ``build/mup_engine/final.def``
+that sign-off read) has a die area of 945.864 x 172.8 um (163,445 um2) and a
+core of 943.704 x 170.64 um, 1.08 um inside each edge, against the engine's
+locked sign-off limit of 165,000 um2. From west to east it holds a margin,
+``u_pipe0``, ``u_pipe1``, the top slot with the three shadow macros,
+``u_pipe2`` and ``u_pipe3``, each pipe 184.086 x 150.12 um with its
+south-west corner 11.328 um above the engine's south edge, at x 10.368,
+203.904, 558.144 and 751.680 um. ``u_pipe2`` and ``u_pipe3`` are mirrored
+(FN), so their lane pins run in the opposite order to those of ``u_pipe0`` and
+``u_pipe1``. Signals route on layers up to M7, and M8 and M9 carry power
+only, so the chip may route no signal over the engine on M8 or M9.
 
-The routed engine of run R11 (``build/mup_engine/final.def``, the DEF that
-sign-off read in its whole run) has a die area of 918.216 x 172.8 um
-(158,668 um2) and a core of 916.056 x 170.64 um, 1.08 um inside each edge. The
-outline was fixed at RTL freeze (Tumen-MUP Engine Specification, section 8.1),
-but the closing build may widen it. The engine's locked sign-off limits allow
-a die area of at most 165,000 um2. The chip floorplan should keep room for
-that growth and take the final outline and pins from the DEF of the release
-build, with which this note will be reissued.
-
-From west to east the engine holds a margin, ``u_pipe0``, ``u_pipe1``, the
-top slot with the three shadow macros, ``u_pipe2`` and ``u_pipe3``, each pipe
-177.174 x 150.12 um. ``u_pipe2`` and ``u_pipe3`` are mirrored, so their lane
-pins run in the opposite order to those of ``u_pipe0`` and ``u_pipe1``.
-Signals route on layers up to M7, and M8 and M9 carry power only, so the chip
-may route no signal over the engine on M8 or M9.
+The hand-off views are listed, with their sizes and SHA-256 checksums, in
+``handoff/manifest.txt``. The GDS carries no dates, so its checksum names the
+layout: two streams of one database give the same file.
 
 2 Pins
 ======
@@ -42,41 +38,43 @@ may route no signal over the engine on M8 or M9.
 2.1 Pin map
 -----------
 
-The DEF of run R11 holds 4,746 pins: 4,744 signal pins and the two supply
-pins. Table 1 gives each interface group with its edge, layer, count and the
-span of its pin centres along the edge, measured from the engine's south-west
-corner. Lane groups include their ``ready`` pin, which stands at the west end
-of the span for lanes 0 and 1 and at the east end for the mirrored lanes 2
-and 3. Each transmit pin stands at the same x as the receive pin of the same
-name (``tx0_data[0]`` above ``rx0_data[0]``, and so on).
+The engine holds 4,746 pins: 4,744 signal pins and the two supply pins.
+Table 1 gives each interface group with its edge, layer, count and the span
+of its pin centres along the edge, measured from the engine's south-west
+corner (``handoff/mup_engine_pins.csv``). Lane groups include their ``ready``
+pin, which stands at the west end of the span for lanes 0 and 1 and at the
+east end for the mirrored lanes 2 and 3. Each transmit pin stands at the same
+x as the receive pin of the same name (``tx0_data[0]`` above ``rx0_data[0]``,
+and so on).
 
-.. table:: Table 1. Pin map of the routed engine (run R11)
+.. table:: Table 1. Pin map of the routed engine (run R14)
 
    ==============================================  ========  =====  ==========  ==============================
    Group                                           Edge      Layer  Count       Span along the edge (um)
    ==============================================  ========  =====  ==========  ==============================
    ``rx0_*``, lane 0 receive                       south     M3     586         x 105.381 to 147.501
-   ``rx1_*``, lane 1 receive                       south     M3     586         x 292.005 to 334.125
-   ``rx2_*``, lane 2 receive                       south     M3     586         x 584.361 to 626.481
-   ``rx3_*``, lane 3 receive                       south     M3     586         x 770.985 to 813.105
+   ``rx1_*``, lane 1 receive                       south     M3     586         x 298.917 to 341.037
+   ``rx2_*``, lane 2 receive                       south     M3     586         x 605.097 to 647.217
+   ``rx3_*``, lane 3 receive                       south     M3     586         x 798.633 to 840.753
    ``tx0_*`` to ``tx3_*``, transmit                north     M3     4 x 586     as receive, lane by lane
    ``core_clk``                                    south     M7     1           x 5.968
-   ``core_rst_n``                                  west      M4     1           y 61.596
-   ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``  west      M4     5           y 61.692 to 62.076, in order
-   ``scan_en``                                     west      M4     1           y 62.172
-   ``scan_in[23:0]``                               west      M4     24          y 62.268 to 64.476
-   ``scan_out[23:0]``                              west      M4     24          y 64.572 to 66.780
-   ``VDD``                                         top face  M9     163 straps  x 3.98 to 912.98
-   ``VSS``                                         top face  M9     164 straps  x 1.18 to 915.78
+   ``core_rst_n``                                  west      M4     1           y 61.788
+   ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``  west      M4     5           y 61.884 to 62.268, in order
+   ``scan_en``                                     west      M4     1           y 62.364
+   ``scan_in[23:0]``                               west      M4     24          y 62.460 to 64.668
+   ``scan_out[23:0]``                              west      M4     24          y 64.764 to 66.972
+   ``VDD``                                         top face  M9     168 straps  x 4.88 to 940.08
+   ``VSS``                                         top face  M9     169 straps  x 2.08 to 942.88
    ==============================================  ========  =====  ==========  ==============================
 
 The west-edge pins stand on a 0.096 um pitch. Within ``scan_in`` and
 ``scan_out`` the bits stand in the name order of the DEF (bit 0, 10 to 19, 1,
 20 to 23, 2 to 9), not in bit order. Each lane pin lies straight across the
 south or north strip from its pipe pin, and the top adds only buffered wire
-between them (Tumen-MUP Engine Specification, section 8.4). The supply straps
-are 1.8 um wide, 5.6 um apart on each rail, and run the core's height, y 1.071
-to 171.729 um; VDD and VSS alternate every 2.8 um.
+between them (Tumen-MUP Engine Specification, section 8.4). The M9 supply
+straps are 1.8 um wide, 5.6 um apart on each rail, VDD and VSS alternating
+every 2.8 um, and run the core's height, y 1.071 to 171.729 um; the abstract
+also gives 30 VDD and 31 VSS straps on M8.
 
 2.2 Placing two engines
 -----------------------
@@ -84,7 +82,7 @@ to 171.729 um; VDD and VSS alternate every 2.8 um.
 The lane groups sit under and over their pipes, so the ingress pipeline should
 abut the south edge and the traffic manager's wiring leave from the north
 edge. The clock enters at the south-west corner and the test and TAP pins on
-the west edge, 61.6 to 66.8 um from the south edge, so each engine's west
+the west edge, 61.8 to 67.0 um from the south edge, so each engine's west
 side needs a channel for its test wiring and its south-west corner for the
 clock. Placing the second engine mirrored would move these pins to its east
 edge, reverse the pin order and shift its M9 straps against the bump grid,
@@ -102,37 +100,33 @@ pipe's clock pin, and the top's own tree hangs on the port's net beside it
 (Tumen-MUP Engine Specification, section 10.3). The period is 678 ps in the
 func, capture and mbist modes and 10 ns in scan shift.
 
-The project's clock check (``make clock-hierarchy``) was run again on the
-routed netlists and extracted parasitics of run R11 and gave the same figures
-as R11's own check. Table 2 gives them, from ``build/flat/clock.txt``. Latency
-is midway between early and late arrival of the rising edge, counted from the
-``core_clk`` pin, over 78,425 sinks (23 of them macro clock pins).
+Table 2 gives the project's clock check (``make clock-hierarchy``) on the
+routed netlists and extracted parasitics of run R14, one corner a session.
+Latency is midway between early and late arrival of the rising edge, counted
+from the ``core_clk`` pin, over 80,685 sinks (23 of them macro clock pins).
 
-.. table:: Table 2. core_clk insertion and skew through the hierarchy, run R11
+.. table:: Table 2. core_clk insertion and skew through the hierarchy, run R14
 
    =========================================  ==============  ==============
    Figure                                     SS              FF
    =========================================  ==============  ==============
-   Minimum insertion delay                    570.0 ps        not available
-   Maximum insertion delay                    657.5 ps        not available
-   Skew through the hierarchy                 87.5 ps         not available
-   Earliest early, latest late (derated)      532.0, 701.2    not available
-   Pipe clock pins                            314.5 to 320.2  not available
-   Pipe pin to its latest sink                281.7 ps        not available
-   Mean of the top's registers                593.6 ps        not available
-   Mean of the pipes' flops                   587.7 ps        not available
+   Minimum insertion delay                    534.2 ps        363.9 ps
+   Maximum insertion delay                    577.5 ps        395.7 ps
+   Skew through the hierarchy                 43.3 ps         31.7 ps
+   Earliest early, latest late (derated)      497.4, 617.4    338.3, 423.1
+   Pipe clock pins                            371.5 to 376.3  249.8 to 253.1
+   Pipe pin to its latest sink                201.2 ps        137.6 ps
+   Mean of the top's registers                558.8 ps        376.1 ps
+   Mean of the pipes' flops                   560.4 ps        373.1 ps
    =========================================  ==============  ==============
 
-The FF corner is missing. The check runs at SS only: its make target fixes
-the corner to SS, and no make variable sets another, so no insertion or skew
-figure at FF exists for the chip's clock budget. The maximum, 657.5 ps at
-``u_sequencer.write_data[89]``, is over the 650 ps limit (section 9), and the
-skew is within its 120 ps limit.
+Both corners are within the limits of 650 ps insertion and 120 ps skew
+(Tumen-MUP Engine Specification, section 10.3).
 
 3.2 tck
 -------
 
-``tck`` enters on M4 at the west edge, y 61.692 um. It is the TAP's clock,
+``tck`` enters on M4 at the west edge, y 61.884 um. It is the TAP's clock,
 20 ns and asynchronous to ``core_clk``. It has no balanced tree, and its port
 budgets count from the pin. The chip's TAP drives it (Tumen-MUP Engine Test
 Note, section 1). Every crossing between ``tck`` and ``core_clk`` goes through
@@ -141,16 +135,20 @@ a synchronizer or carries a static mode bit.
 4 Port budgets
 ==============
 
+4.1 Budgets
+-----------
+
 Every budget counts from the mean clock arrival at the top's registers, as
-``constraints/mup_engine.sdc`` sets it. Sign-off of run R11 measured that
-arrival (``clock_arrival_core_clk_func_*_ns`` in its report) as 593.7 ps at
-SS, 458.8 ps at TT and 385.8 ps at FF after the ``core_clk`` pin. The chip's
-flops that launch into or capture from the engine's ports must therefore see
-``core_clk`` at the same arrival, that is the engine's pin must lead them by
-the engine's own insertion at each corner. Inputs are driven by a
-``BUFx4_ASAP7_75t_R`` and outputs load 5 fF. Setup uncertainty is 20 ps and
-hold uncertainty 10 ps. Table 3 gives the budgets that the outside of the
-engine may use, by mode.
+the engine's constraints set it. Sign-off of run R14 measured that arrival
+(``clock_arrival_core_clk_func_*_ns`` in its report) as 565.9 ps at SS,
+447.4 ps at TT and 385.2 ps at FF after the ``core_clk`` pin. The
+chip's flops that launch into or capture from the engine's ports must
+therefore see ``core_clk`` at the same arrival, that is the engine's pin must
+lead them by the engine's own insertion at each corner. Inputs are driven by
+a ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF. Setup uncertainty is 20 ps
+and hold uncertainty 10 ps. Table 3 gives the budgets that the outside of the
+engine may use, by mode; ``handoff/mup_engine_integration.sdc`` states them
+for the chip's timing.
 
 .. list-table:: Table 3. Port budgets outside the engine
    :header-rows: 1
@@ -173,7 +171,7 @@ engine may use, by mode.
      - one shift period, no hold check
      - the traffic manager is across the die
    * - ``tx*_ready``
-     - input at most 340 ps, at least 0 ps
+     - input at most 340 ps, at least 0 ps (section 4.2)
      - one shift period, no hold check
      - the traffic manager's path back to the pin
    * - ``core_rst_n``
@@ -203,6 +201,146 @@ zero outside delay at the reference arrival above. Inside the engine, the
 pipe's budgets allow 60 ps for the top's buffered wire on each lane port
 (Tumen-MUP Engine Specification, section 10.2).
 
+4.2 The tx*_ready window
+------------------------
+
+``tx*_ready`` has the least room of any port. The same transmit flops inside
+each pipe bound the pipe's hold at FF and the engine's setup at SS, and delay
+added for one takes about 2.4 times as much from the other (run record R13,
+section 5). Table 4 gives the margin on each pin by sign-off's timer with
+sign-off's own extraction of run R14 (``make ready-trace``), setup at SS and
+hold at FF, and flat through both levels.
+
+.. list-table:: Table 4. tx*_ready margins in ps (func and capture / mbist), run R14, sign-off's extraction of both levels
+   :header-rows: 1
+
+   * - Pin
+     - Setup at SS, sign-off's timer
+     - Setup at SS, flat
+     - Hold at FF, sign-off's timer
+     - Hold at FF, flat
+   * - ``tx0_ready``
+     - +2.72 / +2.71
+     - +9.44 / +8.22
+     - +4.59 / +3.90
+     - -0.03 / -0.34
+   * - ``tx1_ready``
+     - +2.98 / +2.97
+     - +9.70 / +8.48
+     - +4.05 / +3.36
+     - -0.58 / -0.89
+   * - ``tx2_ready``
+     - +3.49 / +3.48
+     - +10.18 / +8.96
+     - +7.01 / +6.32
+     - +2.41 / +2.10
+   * - ``tx3_ready``
+     - +2.33 / +2.33
+     - +8.96 / +7.75
+     - +9.71 / +9.02
+     - +5.13 / +4.82
+
+The sign-off columns are OpenROAD on the engine with the pipes' views and
+sign-off's extraction, as sign-off reads it: its ``tx3_ready`` figure,
++2.33 ps, is the one in sign-off's own report. The flat columns time both
+levels' netlists with sign-off's extraction of each. In shift the pins have
+more than 8.8 ns of setup and no hold relation.
+
+The window follows from it. Counted from the reference arrival of section
+4.1 at the same corner, ``tx*_ready`` may arrive at the engine's pin as late
+as 340 ps plus the setup margin at SS, and as early as 0 ps less the hold
+margin at FF. By sign-off's reading that is from -3.4 ps (``tx1_ready``,
+mbist) to 342.3 ps (``tx3_ready``). Flat timing, which sees the pipes'
+transmit flops and their clock directly, narrows the early edge: hold at FF
+misses by up to 0.89 ps on ``tx0_ready`` and ``tx1_ready``, so the earliest
+arrival must be +0.9 ps, not 0 ps. The window is therefore 0.9 ps to
+342.3 ps after the reference arrival, and the chip's earliest ``tx*_ready``
+must stay at least 1 ps later than the integration constraints' minimum of
+0 ps. A chip change costs picosecond for picosecond:
+
+- a later ``tx*_ready`` at the pin takes its delay from the setup margin,
+  and an earlier one from the hold margin;
+- a ``core_clk`` that reaches the engine's pin earlier, against the traffic
+  manager's flops, moves the engine's registers earlier by the same amount,
+  which costs setup and gives the same to hold;
+- a ``core_clk`` that reaches the engine's pin later costs hold and gives
+  setup.
+
+So beyond the insertion that section 4.1 already counts, the engine's clock
+may reach its registers at most 2.3 ps earlier than the traffic manager's
+launching flop assumes, and a later engine clock must be paid for by a
+later ``tx*_ready``, ps for ps, on top of the 0.9 ps above. Any wire that
+the chip adds to ``tx*_ready`` beyond the 340 ps budget comes from the
+2.3 ps setup margin alone.
+
+4.3 Timing views against flat timing
+------------------------------------
+
+The Liberty views ``mup_engine_ss.lib`` and ``mup_engine_ff.lib`` were timed
+under the integration constraints' clocks, uncertainties and functional case
+values, and compared with flat timing of the same build through both levels'
+netlists and extractions (``make views-vs-flat``). Each port's budget was
+left to the chip, so that each port's slack is the engine's own share, counted
+from an ideal clock edge at the engine's ``core_clk`` or ``tck`` pin, and both
+readings carry the engine's on-chip variation derates, 5% each way on cells
+and nets. Table 5 gives the worst slack of each port class and the largest
+difference of any one port between the two readings.
+
+.. table:: Table 5. Engine views against flat timing, worst slack of each class and largest difference at one port (ps), run R14
+
+   ================  ======  ========  ========  ========  ========  ========  ========
+   Class             Check   SS view   SS flat   SS diff   FF view   FF flat   FF diff
+   ================  ======  ========  ========  ========  ========  ========  ========
+   lane inputs       setup   855.9     855.1     7.9       834.3     833.5     6.3
+   lane inputs       hold    -449.8    -448.2    8.0       -331.3    -330.0    5.8
+   lane outputs      setup   -128.3    -125.0    4.4       160.1     163.5     3.4
+   lane outputs      hold    632.9     631.2     2.2       402.0     400.5     2.0
+   ``tx*_ready``     setup   923.7     922.7     1.1       867.5     866.5     1.0
+   ``tx*_ready``     hold    -474.6    -473.1    1.5       -335.1    -333.7    1.4
+   ``rx*_ready``     setup   -119.7    -116.2    3.5       168.0     170.7     2.8
+   ``rx*_ready``     hold    649.3     648.2     1.2       414.6     413.2     1.4
+   scan ports        setup   -978.2    -965.1    18.7      -512.6    -500.3    17.3
+   scan ports        hold    1164.7    1149.6    15.1      833.1     818.6     14.5
+   TAP ports         setup   8887.0    8892.1    7.7       9389.4    9393.3    7.2
+   TAP ports         hold    346.1     339.8     6.3       114.6     108.2     6.4
+   ``core_rst_n``    setup   996.0     998.0     2.1       916.9     918.4     1.5
+   ``core_rst_n``    hold    none      none      -         none      none      -
+   ================  ======  ========  ========  ========  ========  ========  ========
+
+Slack here counts from an ideal clock edge at the engine's pin with no
+outside delay, so it is the engine's own share, not a budget's margin. An
+input's setup slack is how late after that edge the chip may deliver it, and
+a negative hold slack, such as -449.8 ps on the lane inputs at SS, is how
+long after the edge the input must stay: the clock's insertion into the
+engine, which the reference arrival of section 4.1 stands for. ``none``
+marks a port without a hold relation.
+
+Five of the seven classes agree within 10 ps at both corners. Two findings
+decide which reading a chip should trust:
+
+- The views' input checks carry the derates, but their clock-to-output arcs
+  do not: timed without a derate on the engine's cells, every output reads
+  better than flat timing, for setup and for hold alike, by 34 to 37 ps at SS
+  and 21 to 25 ps at FF on the lane outputs and ``rx*_ready``, and up to
+  71 ps on ``scan_out`` and 51 ps on ``tdo``, whose paths are longer.
+  A chip that times the engine by its views must derate the engine's cell
+  arcs as it does its own cells (``set_timing_derate`` 0.95 and 1.05 on cell
+  delays), which gives the figures of Table 5.
+- ``scan_out`` leaves the lockup latch at the end of each chain, which opens
+  while ``core_clk`` is low. The views time these outputs 5 to 19 ps later
+  than flat timing at SS, at both bounds: pessimistic for setup and up to
+  15 ps optimistic for hold. In the functional mode of the views, the
+  integration constraints bound the scan ports by one shift period and give
+  them no hold relation, so neither reading binds there. In shift the views
+  do not apply, since they hold the functional mode only: the chip should
+  time its scan wiring against the engine's netlist and extraction
+  (``handoff/mup_engine.v``, ``mup_engine_ss.spef``), that is flat.
+
+The views carry no hold arc on ``scan_in``, ``core_rst_n`` and ``trst_n``,
+which the engine's constraints and the integration constraints give no hold
+relation; flat timing's figures for them stand in the table. Everywhere else
+the views may be used for the chip's timing, derated as above.
+
 5 Reset and initialization
 ==========================
 
@@ -211,11 +349,11 @@ The core uses synchronous resets, so ``core_clk`` must run while
 the TAP's flops power up unknown, so the chip must hold ``trst_n`` low at
 power-up (or walk the TAP to Test-Logic-Reset with five ``tck`` cycles of
 ``tms`` at 1). Until then ``scan_mode`` and ``mbist_mode`` are not known to be
-0, and a ``mbist_mode`` at 1 keeps the lanes closed. Table 4 gives the
+0, and a ``mbist_mode`` at 1 keeps the lanes closed. Table 6 gives the
 sequence, from Tumen-MUP Engine Specification, sections 5.4 and 6.2, and
-Tumen-MUP Engine Interface, section 8, with the bench figures of run R11.
+Tumen-MUP Engine Interface, section 8, with the figures of run R14.
 
-.. list-table:: Table 4. Reset sequence
+.. list-table:: Table 6. Reset sequence
    :header-rows: 1
    :widths: 8 60 32
 
@@ -245,26 +383,26 @@ Tumen-MUP Engine Interface, section 8, with the bench figures of run R11.
      - 2,048 and 256 cycles
    * - 6
      - Every ``rx*_ready`` is 1
-     - 2,077 cycles after ``core_rst_n`` rises (run R11); bound 2,500
+     - 2,077 cycles after ``core_rst_n`` rises; bound 2,500
 
 The 2,077 cycles are the bench's figure in its ``resets``, ``workload``,
-``mbist`` and ``tap`` runs of run R11, and the gate-level reset run on the
-routed netlists of R11 gave the same (``reset_lanes_open_cycles``). The
-``resets`` run measured it again after a core reset in traffic. After MBIST
-the lanes reopen 2,042 cycles after the update that clears ``mbist_mode``
-(bench ``mbist``, run R11). The tables then hold no session and no path row,
-and both source addresses are 0, so the chip's control plane must reload
-them. A core reset leaves the TAP untouched, and a TAP reset leaves traffic
-untouched unless ``mbist_mode`` was 1. The chip must not tie ``trst_n`` to
-its core reset.
+``mbist`` and ``tap`` runs in the engine's sign-off of run R14, and the
+gate-level reset run on the routed netlists of R14 gave the same
+(``reset_lanes_open_cycles``). The ``resets`` run measured it again after a
+core reset in traffic. After MBIST the lanes reopen 2,042 cycles after the
+update that clears ``mbist_mode`` (bench ``mbist``, run R14). The tables then hold no session and no path row, and both
+source addresses are 0, so the chip's control plane must reload them. A core
+reset leaves the TAP untouched, and a TAP reset leaves traffic untouched
+unless ``mbist_mode`` was 1. The chip must not tie ``trst_n`` to its core
+reset.
 
 6 Lanes and configuration
 =========================
 
 The lane protocol, packets and configuration are defined in Tumen-MUP Engine
-Interface. Table 5 lists where.
+Interface. Table 7 lists where.
 
-.. table:: Table 5. References in Tumen-MUP Engine Interface
+.. table:: Table 7. References in Tumen-MUP Engine Interface
 
    ===================================================================  ===================
    Subject                                                              Section
@@ -285,7 +423,7 @@ and ``rx*_side[63:56]`` is ignored. Configuration packets enter on any lane
 and their acknowledgment packets (status 0x20 in the sideband) leave on the
 same lane. Ingress must steer every session to the lane of the pipe that
 holds it, named in byte 1 of its session add command. The bench measured a
-lane latency of at most 15 cycles at peak load (bench ``workload``, run R11).
+lane latency of at most 14 cycles at peak load (bench ``workload``, run R14).
 
 7 Throughput
 ============
@@ -304,7 +442,7 @@ them. The 3.0 Tb/s counts output beats. A packet that gains a beat in
 translation owns the extra output slot, so at 64-byte uplink packets a lane
 accepts one packet every two cycles while it sends a beat every cycle. At that
 load the bench measured 99.22% of transmit beats per cycle (bench
-``workload``, run R11).
+``workload``, run R14).
 
 8 Power and supply
 ==================
@@ -312,119 +450,119 @@ load the bench measured 99.22% of transmit beats per cycle (bench
 8.1 Power
 ---------
 
-Table 6 gives sign-off's power at the TT corner, at the workload (64-byte
+Table 8 gives sign-off's power at the TT corner, at the workload (64-byte
 packets on all four lanes, each one translated, a table change every 32
 cycles) and in all-macro MBIST. The figure key is ``power_mw`` in each report
-of run R11, with ``macro_power_mw`` beside it.
+of run R14, with ``macro_power_mw`` beside it.
 
-.. table:: Table 6. Power at TT, run R11
+.. table:: Table 8. Power at TT, run R14
 
-   ==============  ========  ========  ==========================================
+   ==============  ========  ========  ====================================================
    Level           Workload  MBIST     Reports
-   ==============  ========  ========  ==========================================
-   ``mup_engine``  317.6 mW  316.1 mW  ``signoff/mup_engine``, ``mbist_mup_engine``
-   ``mup_pipe``    73.3 mW   62.4 mW   ``signoff/mup_pipe``, ``mbist_mup_pipe``
-   ==============  ========  ========  ==========================================
+   ==============  ========  ========  ====================================================
+   ``mup_engine``  347.8 mW  344.9 mW  ``signoff/mup_engine``, ``signoff/mbist_mup_engine``
+   ``mup_pipe``    80.4 mW   61.6 mW   ``signoff/mup_pipe``, ``signoff/mbist_mup_pipe``
+   ==============  ========  ========  ====================================================
 
-The engine's figures count each pipe as a macro at the 73.3 mW of its own
+The engine's figures count each pipe as a macro at the 80.4 mW of its own
 workload run, in MBIST too, since sign-off gives a hardened block its own
-run's power alone; of the engine's 317.6 mW, 308.5 mW is macro power
-(``macro_power_mw``, 308.5 mW in MBIST too). No figure gives the whole engine
-with each pipe at its MBIST power. The activity comes from runs without cell
-delays, so glitch power is left out, and macro power is what Liberty and the
-SRAM powers of Tumen-MUP Engine Specification, section 9, Table 12 state, so
-the figures are estimates.
+run's power alone; of the engine's 347.8 mW, 336.9 mW is macro power
+(``macro_power_mw``, the four pipes and the three shadow macros). With each
+pipe at its MBIST power the engine would read about 75 mW less in MBIST; no
+run gives that figure. The activity comes from runs without cell delays, so glitch
+power is left out, and macro power is what Liberty and the SRAM powers of
+Tumen-MUP Engine Specification, section 9, Table 12 state, so the figures are
+estimates.
 
 8.2 Bump grid and supply drop
 -----------------------------
 
 The drop figures assume bumps on a 50 um grid over the engine, VDD and VSS
-alternating in a checkerboard, so each rail has half the bumps. Over one
-engine that is 54 bumps in three rows, centred 25, 75 and 125 um from the
-south edge and from 25 um to 875 um east of the west edge, with a VDD bump at
-(25, 25) um. Each bump enters the analysis as points on its rail's M9 straps
-under its 16 um pad (225 points on VDD and 234 on VSS), with ideal supplies at
-those points. Table 7 gives sign-off's static drop against each level's share
-of the 2.4% limit at the workload (3% at 1.25 times the peak), from
-``ir_drop_pct`` and the ``drop/VSS`` item of the ir check in each report, and
+alternating in a checkerboard, so each rail has half the bumps, each bump
+entering the analysis as points on its rail's M9 straps under its 16 um pad,
+with ideal supplies at those points (``signoff/mup_engine_bumps.toml``, made
+by ``make bump-sources`` from the final strap positions). Table 9 gives
+sign-off's static drop against each level's share of the 2.4% limit at the
+workload (3% at 1.25 times the peak), from the ir check of each report, and
 the summed drop of ``make summed-drop``.
 
-.. table:: Table 7. Static drop, run R11
+.. table:: Table 9. Static drop, run R14
 
    ====================  =====  ===============  ===============  ==========================
    Level                 Limit  Workload,        MBIST,           Worst point
                                 VDD / VSS        VDD / VSS
    ====================  =====  ===============  ===============  ==========================
-   ``mup_engine`` top    2.0%   1.55% / 1.47%    1.55% / 1.47%    ``u_pipe0``, x 98.955 um
-   ``mup_pipe``          0.4%   0.38% / 0.27%    0.30% / 0.27%    inside the pipe
-   Summed, VDD           2.4%   1.930%           1.854%
+   ``mup_engine`` top    2.0%   1.79% / 1.54%    1.78% / 1.53%    ``u_pipe0``, (102.4, 86.2)
+   ``mup_pipe``          0.4%   0.20% / 0.17%    0.20% / 0.18%    inside the pipe
+   Summed, VDD           2.4%   1.988%           1.982%
    ====================  =====  ===============  ===============  ==========================
 
-The engine's VDD drop is 10.9 mV at the workload (``ir_drop_mv``). The chip's
-grid must give what the analysis assumed: bumps at 50 um pitch, VDD and VSS
-alternating, in phase with the engine's M9 straps so that each bump has about
-three straps of its rail under its pad, and each bump at the ideal supply.
-The engine's own M8 and M9 straps are 1.8 um wide, VDD and VSS alternating
-every 2.8 um, and they are its supply pins. The shares split the whole 2.4%
-between the top (2.0%) and the pipe (0.4%), so any drop in the chip's grid
-and package above the bumps is outside this budget and must come from the
-margin that the summed figure leaves. A bump grid in another phase, or a
-mirrored engine, needs the drop analysis run again.
+The engine's VDD drop is 12.5 mV at the workload (``ir_drop_mv``), at the
+pipe ``u_pipe0``'s power pins, which the top's grid feeds. Run R13's engine
+figure, 0.76%, left the pipes' current out, because that run's level check
+had not accepted the pipe's run; R14 counts it.
 
-9 Known limitations and open items
-==================================
+The chip's grid must give what the analysis assumed: bumps at 50 um pitch,
+VDD and VSS alternating, in phase with the engine's M9 straps so that each
+bump has about three straps of its rail under its pad, and each bump at the
+ideal supply. The shares split the whole 2.4% between the top (2.0%) and the
+pipe (0.4%), so any drop in the chip's grid and package above the bumps is
+outside this budget and must come from the margin that the summed figure
+leaves. A bump grid in another phase, or a mirrored engine, needs the drop
+analysis run again.
 
-Both levels pass sign-off whole in run R11, but the project's own checks
-still miss, so the engine is not yet ready for release (sign-off's reports
-of R11 read release false). Table 8 gives each open item with its figure.
+9 Known limitations
+===================
 
-.. list-table:: Table 8. Open items and limitations, run R11
+Both levels give SIGNOFF PASS on the build of run R14, and every own check
+of the project passes on it. Table 10 gives what the chip must still plan
+around.
+
+.. list-table:: Table 10. Known limitations, run R14
    :header-rows: 1
    :widths: 24 52 24
 
    * - Item
      - Figure
      - Effect on the chip
-   * - Flat timing
-     - setup -12.5 ps at SS (func, capture) on ``u_pipe0``'s ``tx0_data``
-       outputs behind three top hold buffers; hold -14.3 ps at FF (func,
-       capture) and -13.9 ps (mbist), ``tx3_ready`` into ``u_pipe3``'s
-       transmit flops. The fix needs delay inside the pipe
-     - transmit budgets of lanes 0 and 3 not yet met flat
-   * - Insertion delay
-     - 657.5 ps through the hierarchy against 650 ps; 643.1 ps without the
-       root pad, but sign-off's slack then missed by 2.6 ps (R11, build B)
-     - the clock entry's insertion may change in the closing build
-   * - Flow timing of the final engine
-     - setup -15.8 ps at SS (func, capture) and -15.2 ps (mbist); hold
-       -2.2 ps at FF (func, capture) and -2.3 ps (mbist); sign-off passes
-       (+5.7 ps, +5.9 ps) and times the pipes' output ports about 85 ps better
-     - sign-off's passes on those ports rest on the pipe's timing view
+   * - ``tx*_ready`` window
+     - sign-off: setup +2.3 ps at SS (``tx3_ready``), hold +3.4 ps at FF
+       (``tx1_ready``, mbist); flat with sign-off's extraction: hold
+       -0.89 ps at FF (``tx1_ready``, mbist) and -0.03 ps (``tx0_ready``);
+       flat with the flow's extraction: +1.4 ps
+     - earliest arrival 0.9 ps, latest 342.3 ps after the reference arrival
+       (section 4.2)
+   * - Timing views
+     - clock-to-output arcs without derate; ``scan_out`` 5 to 19 ps later
+       than flat; functional mode only
+     - derate the engine's cell arcs; time scan wiring flat (section 4.3)
    * - Throughput
      - 3.0 Tb/s an engine, half of the two-lane plan
      - section 7
-   * - Clock at FF
-     - no insertion or skew figure at FF from the clock check
-     - section 3.1
-   * - Unannotated drivers
-     - 545 drivers without parasitics in the flat runs
-     - not traced yet
+   * - MBIST power
+     - each pipe taken at its workload power, 80.4 mW, in the engine's MBIST
+       figure
+     - section 8.1
+   * - Second power case
+     - the one-beat stream (60-byte downlink packets, a lookup every cycle)
+       is not analysed for power or drop (Tumen-MUP Engine Design Review,
+       section 2, finding L4)
+     - power and drop above cover the 64-byte workload and MBIST only
+   * - Mirrored engine
+     - no mirrored copy analysed for drop
+     - section 2.2
    * - Crossings
      - ``scan_in`` and ``trst_n`` listed with a reason, not verified by
        sign-off
      - the chip's crossing check should cover them
-   * - MBIST drop case
-     - each pipe taken at its workload power, 73.3 mW
-     - section 8.1
-   * - Second power case
-     - the one-beat stream (60-byte downlink packets, a lookup every cycle)
-       is not yet analysed for power or drop (Tumen-MUP Engine Design
-       Review, section 2, finding L4)
-     - power and drop above cover the 64-byte workload only
+   * - Equivalence
+     - 228 of 34,768 compare points at the engine (shadow macros' write
+       data) rest on 20,000 random cycles, not a proof
+     - none expected; a full proof is open
+   * - Stuck-at coverage
+     - not known for either level (Tumen-MUP Engine Test Note, section 5.4)
+     - the production test program needs its own ATPG run
    * - Surviving mutants
-     - seven in the pipe and four in the engine (R11)
-     - none
-   * - CI time
-     - three lanes not yet timed; 101 minutes in one lane (R10) against an
-       aim of 30
+     - one in the pipe (24) and five in the engine (1, 11, 21, 29, 98), each
+       argued in run records R12 and R13
      - none

@@ -8,15 +8,10 @@ Tumen-MUP Engine Test Note
 1.1 Instructions and registers
 ------------------------------
 
-The figures in this note were read from the build of run R11. Run R12
-widened the engine to 945.864 x 172.8 um (pipes 184.086 x 150.12 um), rebuilt
-the clock tree (insertion 564.4 ps and skew 26.2 ps at SS, 388.1 ps and
-25.7 ps at FF) and the hand-off views under ``handoff/``; where a figure here
-differs from run record R12, the record stands until this note is reissued.
-
 This note is for the test team that writes the production program of
-``mup_engine``. Every figure names the run it came from, and run R11 is
-the build read here (pipe from commit ed5b74f, engine from commit a634a5a). The
+``mup_engine``. Every figure names the run it came from, and run R14 is the
+build read here: both levels laid out from commit 03cbdac and judged whole
+by sign-off at commit b441b49 (run record R14); release 1.0 is that build. The
 test ports and registers are defined in Tumen-MUP Engine Interface, sections
 2.1, 6 and 8, and the test structure in Tumen-MUP Engine Specification,
 section 7.
@@ -43,7 +38,7 @@ The IDCODE is ``{version, part, manufacturer, 1}``: version 0x1 in bits
 31:28, part 0x4D50 in bits 27:12, the manufacturer field in bits 11:1 and a 1
 in bit 0. The manufacturer field is the 11-bit parameter ``MANUFACTURER`` of
 ``mup_tap``, 0 by default, which gives 0x14D50001. ``mup_engine`` instantiates
-the TAP without overriding it, so the netlists of run R11 carry 0. The
+the TAP without overriding it, so the netlists of run R14 carry 0. The
 integrator sets the field by overriding ``MANUFACTURER`` at ``u_tap``, which
 changes the top's RTL after its freeze and needs the top synthesized and
 signed off again. The register then reads ``0x14D50001 | (MANUFACTURER << 1)``.
@@ -151,26 +146,27 @@ with 14 core periods to settle, so ``scan_en`` is not timed at speed. At-speed
 patterns must therefore launch on capture: after the last shift,
 ``scan_en`` falls and settles, two ``core_clk`` pulses 678 ps apart launch and
 capture, and ``scan_en`` rises again before the next shift. Launch on shift is
-not supported. Table 4 gives the slack of the test modes at run R11.
+not supported. Table 4 gives the slack of the test modes at run R14.
 
-.. table:: Table 4. Slack in the test modes, run R11
+.. table:: Table 4. Slack in the test modes, run R14
 
    =========================  =====================  =====================
    Timing                     Shift (10 ns)          Capture (678 ps)
    =========================  =====================  =====================
-   Engine sign-off, setup SS  +195.7 ps              +5.7 ps
-   Engine sign-off, hold      +9.5 ps (FF)           +5.9 ps (SS)
-   Pipe sign-off, setup SS    +780.4 ps              +12.0 ps
-   Pipe sign-off, hold FF     +14.3 ps               +13.6 ps
-   Flat timing, setup SS      +167.9 ps              -12.5 ps
-   Flat timing, hold FF       +9.8 ps                -14.3 ps
+   Engine sign-off, setup SS  +236.4 ps              +2.3 ps
+   Engine sign-off, hold FF   +6.5 ps                +4.1 ps
+   Pipe sign-off, setup SS    +775.1 ps              +13.8 ps
+   Pipe sign-off, hold FF     +13.2 ps               +4.9 ps
+   Flat timing, setup SS      +200.5 ps              +7.1 ps
+   Flat timing, hold FF       +7.3 ps                +1.7 ps
    =========================  =====================  =====================
 
 The sign-off figures are the ``setup_slack_*`` and ``hold_slack_*`` keys of
-each level's sign-off report, and the flat figures come from the flat timing
-check. Flat capture misses on ``u_pipe0``'s ``tx0_data`` outputs at SS and on
-``tx3_ready`` into ``u_pipe3`` at FF, both lane ports, and both are open items
-of the integration (Tumen-MUP Engine Integration Note, section 9).
+each level's whole sign-off report, and the flat figures come from the
+project's flat timing check on the flow's extraction of both levels. Every
+test-mode figure is met. The capture mode's thinnest paths are the lane
+ports ``tx*_ready``, whose window Tumen-MUP Engine Integration Note,
+section 4.2, gives.
 
 2.3 Held during capture
 -----------------------
@@ -233,10 +229,10 @@ The engine has 24 chains. Chain ``k`` for ``k`` = 0 to 15 runs from
 ``scan_out[k]`` with one lockup latch ``scan_lockup_<k>`` at its end. Every
 scan flop (``SDFH``) drives only QN, so each flop inverts the shifted bit, and
 the inverts column gives the parity of the whole chain. Table 6 gives the
-chains from the gate-level scan run on the routed netlists of run R13, which
+chains from the gate-level scan run on the routed netlists of run R14, which
 measured every length as the hand-off's chain files give it.
 
-.. table:: Table 6. Engine scan chains, run R13
+.. table:: Table 6. Engine scan chains, run R14
 
    ==========  ==========================  ==========  ============  =======  =======
    Chains      Through                     Pipe chain  Engine flops  Latches  Inverts
@@ -250,14 +246,14 @@ measured every length as the hand-off's chain files give it.
    ==========  ==========================  ==========  ============  =======  =======
 
 A pipe holds 17,741 scan flops and the top 9,690, and no flop is left
-unchained (gate-level scan run, R13). The longest chain takes 4,436 shift
+unchained (gate-level scan run, R14). The longest chain takes 4,436 shift
 cycles. The lockup latches add no shift cycle.
 
 3.2 Chain description files
 ---------------------------
 
-One description file per chain, ``chain_00.txt`` to ``chain_23.txt``, will
-be committed under ``handoff/scan/``. Each file lists the chain in shift
+One description file per chain, ``chain_00.txt`` to ``chain_23.txt``, is
+committed under ``handoff/scan/`` (run R14). Each file lists the chain in shift
 order, from ``scan_in[k]`` to ``scan_out[k]``, one line per cell, with the
 instance name, the cell type, the scan input pin (``SI`` of a scan flop, ``D``
 of a lockup latch), the output pin (``QN`` of a scan flop, ``Q`` of a latch),
@@ -278,7 +274,7 @@ of reset and ``core_clk`` at 678 ps. Through the TAP:
    and 26:4 read 0 too.
 2. Scan mode 1 and start 1. At that Update-DR ``mbist_mode`` rises, every
    ``rx*_ready`` falls within 16 cycles (15 cycles measured, bench ``mbist``,
-   run R11), and the first march operation follows at least 64 cycles after
+   run R14), and the first march operation follows at least 64 cycles after
    the mode rose. A start is ignored while the core is in reset or a march
    runs.
 3. Wait, then poll: scan mode 1 and start 0 and read bit 2 (done). Every
@@ -287,7 +283,7 @@ of reset and ``core_clk`` at 678 ps. Through the TAP:
 4. Once done reads 1, bits 26:4 hold fail bits 22 to 0, steady after done.
    The march passes when they are all 0.
 5. Scan mode 0 and start 0. The top sweeps every table and the lanes open
-   2,042 cycles after that update (bench ``mbist``, run R11), with no session
+   2,042 cycles after that update (bench ``mbist``, run R14), with no session
    and no path row.
 
 A core reset during a march ends it with done 0 and the fail bits cleared.
@@ -315,7 +311,7 @@ every bit of each read with the expected background.
 The march is 10 operations a word, 20,480 cycles, and ``done`` rises at most
 20,600 cycles after the start is taken (Tumen-MUP Engine Interface, section
 6.2). From the Update-DR that starts it to the Capture-DR that reads done,
-the bench measured 21,582 cycles (run R11), on the RTL and on the routed
+the bench measured 21,582 cycles (run R14), on the RTL and on the routed
 netlists alike, against the limit of 25,000 cycles. That figure is an upper
 bound that includes the TAP polling: done is seen only at the Capture-DR of a
 poll, and each poll is a register scan at the 20 ns ``tck``.
@@ -344,19 +340,22 @@ pipe's netlist, under ``u_pipe<p>``).
 The first four are ``fakeram_256x128``, the path table ``fakeram7_64x256`` and
 the shadow banks ``fakeram7_2048x39``. The order is that of ``mup_test_bus``,
 which collects ``{shadow fails, pipe 3, ..., pipe 0}`` from the buses that
-``mup_engine`` connects, and of each pipe's ``mbist_fail[4:0]``. In the bench's fault run of R11 a cell stuck at 1 in
-macro 19 (the path table of ``u_pipe3``) gave fail bits 0x080000, bit 19 alone.
+``mup_engine`` connects, and of each pipe's ``mbist_fail[4:0]``. In the bench's fault run of R14 a cell stuck at 1 in
+macro 19 (the path table of ``u_pipe3``) gave fail bits 0x080000, bit 19 alone,
+and the gate-level fault runs on the routed netlists of R14 each found their
+drawn macro alone: seed 1 macro 19 (0x080000), seed 3 macro 21, shadow bank 1
+(0x200000), and seed 5 macro 0 (0x000001).
 
 4.4 Power
 ---------
 
-Sign-off's all-macro MBIST run of R11 (``power_mw``, at TT, activity over the
-march) gives 316.1 mW for the engine and 62.4 mW for one pipe. The engine's
-figure counts each pipe at the 73.3 mW of its workload run, since sign-off
+Sign-off's all-macro MBIST run of R14 (``power_mw``, at TT, activity over the
+march) gives 344.9 mW for the engine and 61.6 mW for one pipe. The engine's
+figure counts each pipe at the 80.4 mW of its workload run, since sign-off
 gives a hardened block its own run's power alone, so no figure yet gives the
-whole engine with every pipe in MBIST. The static drop in MBIST is 1.55% on
-VDD and 1.47% on VSS at the top, 0.30% and 0.27% in a pipe, and 1.854%
-summed, against 2.4%.
+whole engine with every pipe in MBIST; with the pipes at 61.6 mW it would be
+about 75 mW lower. The static drop in MBIST is 1.78% on VDD and 1.53% on VSS
+at the top, 0.20% and 0.18% in a pipe, and 1.982% summed, against 2.4%.
 
 5 Stuck-at ATPG
 ===============
@@ -410,10 +409,10 @@ Table 9 gives the constraints held through every pattern.
 ------------------
 
 Table 10 gives the sequential cells off the chains, counted in the routed
-netlists of run R11. The tool must model them as non-scan state, and the TAP
+netlists of run R14. The tool must model them as non-scan state, and the TAP
 and mode registers as the constants of Table 9.
 
-.. table:: Table 10. Non-scan cells, run R11
+.. table:: Table 10. Non-scan cells, run R14
 
    ==========================  =====  ========================================
    Cells                       Count  Where
@@ -429,23 +428,25 @@ and mode registers as the constants of Table 9.
 
 The 52 status synchronizer flops run on ``tck`` and the other eight
 synchronizer flops on ``core_clk``. The clock gates, 178 ``ICGx1`` at the top
-and 14 in each pipe (run R13), hold no test state and need their cell model with the
-test enable on ``scan_en``.
+and 14 in each pipe (run R14), hold no test state and need their cell model
+with the test enable on ``scan_en``.
 
-5.4 Coverage trial
-------------------
+5.4 Stuck-at coverage: what is known
+------------------------------------
 
-No commercial ATPG tool was run. A trial with an open test generator
-(fault-dft 0.9.4, pseudo-random vectors graded by fault simulation, four
-threads) did not finish on the whole routed pipe in 58 minutes (run R12). It
-was then run on the pipe's units one at a time (``tests/atpg/atpg_units.sh``),
-each cut from the routed netlist of run R12 with every scan flop cut into a
-pseudo-input and pseudo-output and the macros as black boxes. Table 11 gives
-the units that finished. Coverage is the tool's own figure, stuck-at faults
-detected over both polarities of every pin and port, uncollapsed, with
-untestable faults counted in.
+The stuck-at coverage of the pipe is not known, and neither is the
+engine's. No deterministic ATPG tool was available to the project, and the
+open test generator that was tried (fault-dft 0.9.4, pseudo-random vectors
+graded by fault simulation, four threads) did not finish on the whole routed
+pipe in 58 minutes (run R12). What is known is a trial of that generator on
+the pipe's units one at a time (``tests/atpg/atpg_units.sh``), run during
+run R13 on the routed pipe netlist of run R12, each unit cut out with every
+scan flop made a pseudo-input and pseudo-output and the macros as black
+boxes. Table 11 gives the nine units that finished. Coverage is the tool's
+own figure, stuck-at faults detected over both polarities of every pin and
+port, uncollapsed, with untestable faults counted in.
 
-.. table:: Table 11. Stuck-at trial by unit, routed pipe of run R12
+.. table:: Table 11. Stuck-at trial by unit (run R13, routed pipe netlist of run R12)
 
    ===========================  ======  ======================  ========  ========
    Unit                         Cells   Detected / all faults   Coverage  Patterns
@@ -464,12 +465,24 @@ untestable faults counted in.
 Every unit ran 64 random vectors except the realigner. With 256 vectors the
 write-back unit reached 69.52%, the hash 69.17% and receive admission 59.61%,
 and the first two were still rising, so these are lower bounds for a
-deterministic generator, which was not available. Over the finished units
-218,914 of 257,512 faults were detected (85.0%). That figure covers those
-units only: the delay line, the command queue, the collars, the other lookup
-stages and the receive data registers were not run, and the pipe's coverage
-is not known. The tool crashed without a message in 2 of 15 runs and
-finished when run again on the same inputs. No generated vector was
-simulated on the chained netlist, the units' inputs were taken as freely
-controllable, and the write-back and receive units are those of the RTL
-before the fixes of review rows C7 and C8.
+deterministic generator. Over the finished units 218,914 of 257,512 faults
+were detected (85.0%).
+
+That figure is not the pipe's coverage, for four reasons:
+
+- it covers nine units only: the delay line, the command queue, the
+  collars, the other lookup stages and the receive data registers were not
+  run, and the top was not run at all;
+- the units' inputs were taken as freely controllable, where in the chained
+  netlist they are driven by other logic;
+- no generated vector was simulated on the chained netlist through the
+  protocol of section 5.1;
+- the write-back and receive units are those of the RTL before the fixes of
+  review rows C7 and C8 (run R13), which the routed netlists of run R14
+  carry.
+
+The tool also crashed without a message in 2 of 15 runs and finished when
+run again on the same inputs. A production test program therefore needs a
+deterministic ATPG run on the routed netlists of both levels with the
+protocol, constraints and non-scan cells of sections 5.1 to 5.3; the chain
+files of section 3.2 and the cell models are the inputs it needs.

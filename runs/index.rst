@@ -166,6 +166,16 @@ from sign-off's slack check with its own extraction. Table 1 lists the runs.
      - 50 (pipe), 11 (engine)
      - 0 (router)
      - pipe 27,635 die; engine 163,445 die
+   * - R14
+     - pipe, engine
+     - 23adfad
+     - closing build from a clean checkout, whole sign-off, release 1.0
+     - engine +2.3 (func, sign-off); pipe +13.8; flat +7.1
+     - 0 (sign-off)
+     - engine +3.4 at FF (sign-off); pipe +4.9; flat +1.4
+     - 50 (pipe), 11 (engine)
+     - 0 (router)
+     - pipe 27,635 die; engine 163,445 die
 
 R02 and R03 were made from RTL with the staging-register fault and are
 superseded by R04. R06 records the testbench runs and the mutation check,
