@@ -205,7 +205,9 @@ extractions of this build after both whole runs, and all five steps passed
    Flow slack                          every mode and corner of both levels        pass
    Views against flat, by class        6 of 7 classes within 10 ps; scan ports     FAIL
                                        18.7 ps (section 8)
-   CI from a fresh clone               18 of 18 steps, 37.0 minutes                pass
+   CI from a fresh clone               18 of 18 steps, 37.0 minutes (b441b49,      pass
+                                       beside sign-off); 19.1 minutes (ef230de,
+                                       machine idle)
    ==================================  ==========================================  ======
 
 The flat checks read the flow's extraction of both levels; section 7 gives
@@ -219,7 +221,10 @@ The CI run took a fresh clone of commit b441b49 with an empty environment
 and ran ``.ci/run`` at low priority while the pipe's whole sign-off ran at
 ``-j 8`` and own checks ran beside it. Its longest lane was the
 layout, beside the function checks (1,619 s) and the two early checks
-(1,345 s and 1,263 s).
+(1,345 s and 1,263 s). A second fresh clone, of commit ef230de, which adds
+the documents and analyses of this record, ran alone after the release runs:
+18 of 18 steps in 19.1 minutes, the engine's early check (818 s) the
+longest step.
 
 6 Worst path of each class
 ==========================

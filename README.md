@@ -100,7 +100,7 @@ matplotlib (Debian `python3-matplotlib`); nothing else reads them.
 
 | Command | What it does |
 |---|---|
-| `make test` | every check that CI runs (`.ci/run` calls it): function checks beside the layout, each level's early constraint check from its placement on, then the checks of the routed layouts; 18 steps in 37.0 minutes from a fresh clone of b441b49 (R14), while the pipe's sign-off shared the machine |
+| `make test` | every check that CI runs (`.ci/run` calls it): function checks beside the layout, each level's early constraint check from its placement on, then the checks of the routed layouts; 18 steps in 19.1 minutes from a fresh clone of ef230de with an empty environment and the machine otherwise idle (37.0 minutes on b441b49 beside the pipe's sign-off, R14) |
 | `make unit` | unit testbenches under `tests/unit` |
 | `make bench` | the engine testbench runs in the four-state simulator |
 | `make bench-misses` | the listed bench misses, each expected to fail (none listed since R13) |
