@@ -15,8 +15,10 @@ SYNTH        ?= gatesyn
 PNR          ?= laypnr
 EQUIV        ?= eqcheck
 
-# Open tools
+# Open tools. OpenROAD's extractor makes the levels' parasitics: the
+# router's own read 8% more capacitance than sign-off's on the same layout.
 VIEWER       ?= openroad
+EXTRACTOR    ?= openroad
 SIGNOFF      ?= signoff
 
 # -----------------------------------------------------------------------------
