@@ -13,7 +13,7 @@ HANDOFF_MODES    = func shift capture mbist
 
 HANDOFF_VIEWS    = mup_engine.lef mup_engine_ss.lib mup_engine_tt.lib mup_engine_ff.lib mup_engine.v \
                    mup_engine_ss.spef mup_engine_ff.spef mup_engine.gds mup_engine_integration.sdc \
-                   mup_engine_pins.csv mup_engine_gds.sha256
+                   mup_engine_pins.csv mup_engine_gds.sha256 mup_pipe.v mup_pipe.spef
 HANDOFF_CHAINS   = $(foreach chain,$(shell seq -w 0 23),scan/chain_$(chain).txt)
 
 # Small text views, committed under handoff/ by handoff-commit
@@ -30,10 +30,12 @@ handoff: handoff-manifest
 # Copies of the routed build
 # -----------------------------------------------------------------------------
 
-# ASAP7 has one RC set, so the FF extraction is the SS one
+# ASAP7 has one RC set, so the FF extraction is the SS one. The pipe's
+# netlist and extraction are for the chip's flat timing.
 handoff-copies:
 	@[ -n "$(HANDOFF_RUN)" ] || { echo "handoff: no run name in flow/handoff_run.txt"; exit 1; }
-	@for file in $(HANDOFF_DB) $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef $(ENGINE_DIR)/final.gds $(PIPE_VIEWS); do \
+	@for file in $(HANDOFF_DB) $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef $(ENGINE_DIR)/final.gds $(PIPE_VIEWS) \
+	    $(PIPE_DIR)/final.v $(PIPE_DIR)/final.spef; do \
 	  [ -f $$file ] || { echo "handoff: no $$file"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_CHECK)
@@ -43,6 +45,8 @@ handoff-copies:
 	cp $(ENGINE_DIR)/final.spef $(HANDOFF_DIR)/mup_engine_ff.spef
 	cp $(ENGINE_DIR)/final.gds $(HANDOFF_DIR)/mup_engine.gds
 	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/mup_engine_integration.sdc
+	cp $(PIPE_DIR)/final.v $(HANDOFF_DIR)/mup_pipe.v
+	cp $(PIPE_DIR)/final.spef $(HANDOFF_DIR)/mup_pipe.spef
 
 # -----------------------------------------------------------------------------
 # Abstract and timing views
@@ -136,14 +140,17 @@ handoff-commit:
 # The engine's Liberty views at SS and FF and its flat timing on the same
 # build, timed under the integration constraints' clocks and functional
 # case values with each port's budget left to the chip, so that every port
-# shows the engine's own share, and with the engine's on-chip variation
-# derates on both (flow/port_timing.tcl). Each class must agree within
-# 10 ps. The scan inputs, core_rst_n and trst_n have no hold relation in
-# the engine's constraints or the integration constraints, and their views
-# carry no hold arc.
+# shows the engine's own share (flow/port_timing.tcl). The views take their
+# on-chip variation from the integration constraints alone, and flat timing
+# the engine's own derates. Each class must agree within 10 ps. The scan
+# inputs, core_rst_n and trst_n have no hold relation in the engine's
+# constraints or the integration constraints, and their views carry no
+# hold arc.
 VIEWS_FLAT_DIR ?= $(HANDOFF_DIR)/views_flat
 VIEWS_FLAT_TOLERANCE ?= 10
 VIEWS_FLAT_NO_HOLD = scan_in* core_rst_n trst_n
+VIEWS_FLAT_COMPARE = python3 tests/view_flat_compare.py --tolerance $(VIEWS_FLAT_TOLERANCE) \
+                     $(foreach pattern,$(VIEWS_FLAT_NO_HOLD),--no-hold '$(pattern)')
 
 .PHONY: views-vs-flat views-vs-flat-negative
 views-vs-flat:
@@ -167,17 +174,36 @@ views-vs-flat:
 	  done; \
 	  [ $$view -eq 0 ] && [ $$flat -eq 0 ] || { echo "CHECK FAIL views-vs-flat: a timing run at $$corner failed"; exit 1; }; \
 	done
-	python3 tests/view_flat_compare.py --tolerance $(VIEWS_FLAT_TOLERANCE) --out $(VIEWS_FLAT_DIR)/compare.txt \
-	  $(foreach pattern,$(VIEWS_FLAT_NO_HOLD),--no-hold '$(pattern)') \
+	$(VIEWS_FLAT_COMPARE) --out $(VIEWS_FLAT_DIR)/compare.txt \
 	  --case SS=$(VIEWS_FLAT_DIR)/view_ss.csv,$(VIEWS_FLAT_DIR)/flat_ss.csv \
 	  --case FF=$(VIEWS_FLAT_DIR)/view_ff.csv,$(VIEWS_FLAT_DIR)/flat_ff.csv
 
-# The comparison must fail on a view whose tx*_ready setup slack is 25 ps off
+# The comparison must fail on a view whose tx*_ready setup slack is 25 ps
+# off, and on the SS view timed without the integration constraints'
+# derates, each on the classes that changed. The scan class fails in every
+# run, so a verdict alone would prove nothing.
 views-vs-flat-negative:
 	@awk -F, 'BEGIN { OFS = "," } NR > 1 && $$2 == "tx_ready" && $$5 != "NA" { $$5 += 25 } { print }' \
 	  $(VIEWS_FLAT_DIR)/view_ss.csv > $(VIEWS_FLAT_DIR)/view_ss_broken.csv
-	@if python3 tests/view_flat_compare.py --tolerance $(VIEWS_FLAT_TOLERANCE) --out $(VIEWS_FLAT_DIR)/negative.txt \
-	  $(foreach pattern,$(VIEWS_FLAT_NO_HOLD),--no-hold '$(pattern)') \
+	@if $(VIEWS_FLAT_COMPARE) --out $(VIEWS_FLAT_DIR)/negative.txt \
 	  --case SS=$(VIEWS_FLAT_DIR)/view_ss_broken.csv,$(VIEWS_FLAT_DIR)/flat_ss.csv > $(VIEWS_FLAT_DIR)/negative.log; then \
-	  echo "views-vs-flat-negative: FAIL, the comparison passed a view 25 ps off"; exit 1; \
-	else grep '^FAIL' $(VIEWS_FLAT_DIR)/negative.log; echo "views-vs-flat-negative: failed, as it must"; fi
+	  echo "views-vs-flat-negative: FAIL, the comparison passed a view 25 ps off"; exit 1; fi
+	@grep '^FAIL  SS tx_ready setup' $(VIEWS_FLAT_DIR)/negative.log \
+	  || { echo "views-vs-flat-negative: FAIL, tx*_ready setup 25 ps off went unseen"; exit 1; }
+	@PORT_SOURCE=view PORT_SDC_DERATE=0 PORT_CORNER=SS VIEW_LIB=$(HANDOFF_DIR)/mup_engine_ss.lib \
+	  ENGINE_NETLIST=$(HANDOFF_DIR)/mup_engine.v INTEGRATION_SDC=$(HANDOFF_SDC) \
+	  OUT_CSV=$(VIEWS_FLAT_DIR)/view_ss_no_derate.csv FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/port_timing.tcl \
+	    > $(VIEWS_FLAT_DIR)/view_ss_no_derate.log 2>&1 \
+	  || { tail -5 $(VIEWS_FLAT_DIR)/view_ss_no_derate.log; \
+	       echo "views-vs-flat-negative: FAIL, no SS view timing without derates"; exit 1; }
+	@grep '^port timing' $(VIEWS_FLAT_DIR)/view_ss_no_derate.log
+	@if $(VIEWS_FLAT_COMPARE) --out $(VIEWS_FLAT_DIR)/negative_derate.txt \
+	  --case SS=$(VIEWS_FLAT_DIR)/view_ss_no_derate.csv,$(VIEWS_FLAT_DIR)/flat_ss.csv \
+	  > $(VIEWS_FLAT_DIR)/negative_derate.log; then \
+	  echo "views-vs-flat-negative: FAIL, the comparison passed a view without derates"; exit 1; fi
+	@for class in lane_out rx_ready; do \
+	  grep "^FAIL  SS $$class setup" $(VIEWS_FLAT_DIR)/negative_derate.log \
+	    || { echo "views-vs-flat-negative: FAIL, $$class without derates went unseen"; exit 1; }; \
+	done
+	@echo "views-vs-flat-negative: failed, as it must"

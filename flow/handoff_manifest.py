@@ -16,6 +16,14 @@ NOTES = [
     "The timing views hold the functional mode only. Each was written in a session with its own "
     "corner alone, from the engine constraints without driving cells, and times the pipes by their "
     "views of the same corner.",
+    "The timing views' input checks hold the engine's on-chip variation derates, 5% each way, and "
+    "their clock-to-output arcs hold none, since the layout tool's view writer leaves derates out "
+    "of them. Where the engine is read as its view, mup_engine_integration.sdc derates its instance "
+    "by 5% each way on cell delays and sets its cell-check derate to 1.0, so that the chip needs "
+    "no derate of its own for the engine.",
+    "mup_pipe.v and mup_pipe.spef are the pipe's routed netlist and extraction, for flat timing "
+    "of the engine with mup_engine.v and its extraction. The one extraction serves all four pipe "
+    "instances, u_pipe0 to u_pipe3.",
     "The abstract blocks M1 to M7 over the whole engine. M8 and M9 carry only the engine's supply "
     "straps, which the abstract gives as VDD and VSS pins, so that the chip's straps can join them.",
     "The pin table lists the signal pins. The supply pins are the M8 and M9 straps of the abstract.",

@@ -16,6 +16,11 @@
 # output is captured at its wrapper port at 0 ps. The slack of each port is
 # then the engine's own share, which the view models and flat timing
 # measures, so the two can be set side by side port by port.
+#
+# The view takes its on-chip variation from the integration constraints
+# alone, as a chip would. Flat timing takes the engine's own derates, as
+# sign-off's flat reading does. PORT_SDC_DERATE=0 leaves the integration
+# constraints' derates out, to show what they add.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set engine   u_mup_engine
@@ -125,16 +130,32 @@ if {$source eq "view"} {
 # -----------------------------------------------------------------------------
 
 # The constraints are read whole, with the commands that set budgets and
-# exceptions turned into counters for that read only
+# exceptions turned into counters for that read only. Their derates are
+# counted and kept.
+set left_out {set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path}
+if {[info exists ::env(PORT_SDC_DERATE)] && !$::env(PORT_SDC_DERATE)} {
+  lappend left_out set_timing_derate
+}
 set skipped [dict create]
+set sdc_derates 0
 set MUP_MODE func
 set MUP_INSTANCE $engine
-foreach command {set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path} {
+foreach command $left_out {
   rename $command __kept_$command
   proc $command {args} "dict incr ::skipped $command"
 }
+if {"set_timing_derate" ni $left_out} {
+  rename set_timing_derate __kept_set_timing_derate
+  proc set_timing_derate {args} {
+    incr ::sdc_derates
+    uplevel 1 [list __kept_set_timing_derate {*}$args]
+  }
+}
 set status [catch {source $::env(INTEGRATION_SDC)} message]
-foreach command {set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path} {
+if {"set_timing_derate" ni $left_out} {
+  lappend left_out set_timing_derate
+}
+foreach command $left_out {
   rename $command {}
   rename __kept_$command $command
 }
@@ -148,21 +169,16 @@ foreach clock {core_clk tck} {
 }
 set_propagated_clock [all_clocks]
 
-# On-chip variation as the engine's own constraints state it: 5% each way
-# on every cell and net delay, and 10% on the pipe's single-view macros.
-# The chip times the engine's view as one of its own cells, so the view's
-# arcs take the cell derate too. PORT_DERATE=0 leaves every derate out, to
-# show what it adds.
-if {![info exists ::env(PORT_DERATE)] || $::env(PORT_DERATE)} {
+# Flat: on-chip variation as the engine's own constraints state it, 5% each
+# way on every cell and net delay and 10% on the pipe's single-view macros
+if {$source eq "flat"} {
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late  1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay
   set_timing_derate -late  1.05 -net_delay
-  if {$source eq "flat"} {
-    foreach macro {fakeram_256x128 fakeram7_64x256} {
-      set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-      set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
-    }
+  foreach macro {fakeram_256x128 fakeram7_64x256} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
   }
 }
 
@@ -243,8 +259,9 @@ foreach row $probed {
   puts $channel [join [list $name $class $clock $direction $setup $hold] ,]
 }
 close $channel
-puts [format "port timing: %s at %s, %d ports, %d timed, budgets and exceptions left out: %s" \
-  $source $corner [llength $probed] $timed [join [lmap {command count} $skipped {string cat $command " " $count}] ", "]]
+set left_out_counts [join [lmap {command count} $skipped {string cat $command " " $count}] ", "]
+puts "port timing: $source at $corner, [llength $probed] ports, $timed timed, budgets and exceptions left out:\
+  $left_out_counts; derates from the integration constraints: $sdc_derates"
 if {!$timed} {
   fail "no port timed"
 }

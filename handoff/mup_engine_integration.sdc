@@ -56,6 +56,28 @@ set_clock_uncertainty -hold  10 [get_clocks tck]
 set_clock_groups -asynchronous -name mup_test_clock -group [get_clocks core_clk] -group [get_clocks tck]
 
 # -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+
+# The timing views' input checks hold the engine's 5% derates, but the view
+# writer of the layout tool leaves them out of the clock-to-output arcs. So
+# where the engine is read as its view, its instance takes the cell derate
+# here, and a check derate of 1.0 so that the chip's own does not scale the
+# checks a second time. An instance derate overrides the chip's design-wide
+# one for this instance alone. Where the chip reads the engine's netlist,
+# its own derates reach the engine's cells and nets, and nothing is set here.
+set engine_cell [get_cells -quiet $engine]
+if {[llength $engine_cell] != 1} {
+  error "mup_engine_integration.sdc: no instance $engine"
+}
+if {![get_property $engine_cell is_hierarchical]} {
+  set_timing_derate -early 0.95 -cell_delay $engine_cell
+  set_timing_derate -late  1.05 -cell_delay $engine_cell
+  set_timing_derate -early 1.00 -cell_check $engine_cell
+  set_timing_derate -late  1.00 -cell_check $engine_cell
+}
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
