@@ -61,6 +61,10 @@ SIGNOFF_JOBS_mup_pipe   ?= 8
 SIGNOFF_JOBS_mup_engine ?= 12
 SIGNOFF_STEPS    = level-checks gate summed-drop
 
+# The own checks read the parasitics of each level's whole run
+SIGNOFF_STEP_SETTINGS = CHECK_PIPE_SPEF=build/signoff/mup_pipe/parasitics/SS.spef \
+                        CHECK_ENGINE_SPEF=build/signoff/mup_engine/parasitics/SS.spef
+
 .PHONY: signoff
 signoff: signoff-lock
 	$(MAKE) --no-print-directory final-pipe abstract-pipe final-engine
@@ -74,7 +78,8 @@ signoff: signoff-lock
 	done; \
 	$(MAKE) --no-print-directory mbist-drop; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step > build/signoff_$$step.log 2>&1 || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory $$step $(SIGNOFF_STEP_SETTINGS) > build/signoff_$$step.log 2>&1 \
+	    || failed=$$((failed + 1)); \
 	  tail -1 build/signoff_$$step.log; \
 	done; \
 	echo "signoff: $$failed of $$(( $(words $(LEVELS) $(SIGNOFF_STEPS)) )) steps failed"; [ $$failed -eq 0 ]

@@ -130,7 +130,14 @@ if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} 
 }
 
 # Lane transmit: 340 ps outside the engine plus 60 ps of top wire
-set_output_delay {*}$outside -max 400 $lane_out
+set lane_out_budget 400
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  # Layout only, from the tree on: the transmit outputs are repaired against
+  # 25 ps more. The engine reads them about 21 ps later than this pipe does,
+  # since their budget there counts from a top register (run R15).
+  set lane_out_budget 425
+}
+set_output_delay {*}$outside -max $lane_out_budget $lane_out
 set_output_delay {*}$outside -min 0   $lane_out
 
 # Ready signals: 340 ps outside the engine plus 60 ps of top wire

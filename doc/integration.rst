@@ -29,7 +29,9 @@ south-west corner 11.328 um above the engine's south edge, at x 10.368,
 only, so the chip may route no signal over the engine on M8 or M9.
 
 The hand-off views are listed, with their sizes and SHA-256 checksums, in
-``handoff/manifest.txt``. The GDS carries no dates, so its checksum names the
+``handoff/manifest.txt``. Beside the engine's own views they hold the pipe's
+routed netlist and extraction (``mup_pipe.v``, ``mup_pipe.spef``), which flat
+timing of the engine needs. The GDS carries no dates, so its checksum names the
 layout: two streams of one database give the same file.
 
 2 Pins
@@ -277,16 +279,18 @@ the chip adds to ``tx*_ready`` beyond the 340 ps budget comes from the
 ------------------------------------
 
 The Liberty views ``mup_engine_ss.lib`` and ``mup_engine_ff.lib`` were timed
-under the integration constraints' clocks, uncertainties and functional case
-values, and compared with flat timing of the same build through both levels'
-netlists and extractions (``make views-vs-flat``). Each port's budget was
-left to the chip, so that each port's slack is the engine's own share, counted
-from an ideal clock edge at the engine's ``core_clk`` or ``tck`` pin, and both
-readings carry the engine's on-chip variation derates, 5% each way on cells
-and nets. Table 5 gives the worst slack of each port class and the largest
-difference of any one port between the two readings.
+as a chip reads them, under the integration constraints' clocks,
+uncertainties, functional case values and derate of the engine's instance
+(section 4.4), with no derate of the chip's own. They were compared with
+flat timing of the same build through both levels' netlists and extractions,
+which carries the engine's on-chip variation derates, 5% each way on cells
+and nets (``make views-vs-flat``). Each port's budget was left to the chip,
+so that each port's slack is the engine's own share, counted from an ideal
+clock edge at the engine's ``core_clk`` or ``tck`` pin. Table 5 gives the
+worst slack of each port class and the largest difference of any one port
+between the two readings.
 
-.. table:: Table 5. Engine views against flat timing, worst slack of each class and largest difference at one port (ps), run R14
+.. table:: Table 5. Engine views against flat timing, worst slack of each class and largest difference at one port (ps), build of run R14 read by the views under the integration constraints
 
    ================  ======  ========  ========  ========  ========  ========  ========
    Class             Check   SS view   SS flat   SS diff   FF view   FF flat   FF diff
@@ -315,31 +319,54 @@ long after the edge the input must stay: the clock's insertion into the
 engine, which the reference arrival of section 4.1 stands for. ``none``
 marks a port without a hold relation.
 
-Five of the seven classes agree within 10 ps at both corners. Two findings
-decide which reading a chip should trust:
-
-- The views' input checks carry the derates, but their clock-to-output arcs
-  do not: timed without a derate on the engine's cells, every output reads
-  better than flat timing, for setup and for hold alike, by 34 to 37 ps at SS
-  and 21 to 25 ps at FF on the lane outputs and ``rx*_ready``, and up to
-  71 ps on ``scan_out`` and 51 ps on ``tdo``, whose paths are longer.
-  A chip that times the engine by its views must derate the engine's cell
-  arcs as it does its own cells (``set_timing_derate`` 0.95 and 1.05 on cell
-  delays), which gives the figures of Table 5.
-- ``scan_out`` leaves the lockup latch at the end of each chain, which opens
-  while ``core_clk`` is low. The views time these outputs 5 to 19 ps later
-  than flat timing at SS, at both bounds: pessimistic for setup and up to
-  15 ps optimistic for hold. In the functional mode of the views, the
-  integration constraints bound the scan ports by one shift period and give
-  them no hold relation, so neither reading binds there. In shift the views
-  do not apply, since they hold the functional mode only: the chip should
-  time its scan wiring against the engine's netlist and extraction
-  (``handoff/mup_engine.v``, ``mup_engine_ss.spef``), that is flat.
+Every class but the scan ports agrees within 10 ps at both corners.
+``scan_out`` leaves the lockup latch at the end of each chain, which opens
+while ``core_clk`` is low. The views time these outputs 5 to 19 ps later
+than flat timing at SS, at both bounds: pessimistic for setup and up to
+15 ps optimistic for hold. In the functional mode of the views, the
+integration constraints bound the scan ports by one shift period and give
+them no hold relation, so neither reading binds there. In shift the views
+do not apply, since they hold the functional mode only. The chip should
+time its scan wiring flat, against the engine's netlist and extraction
+(``mup_engine.v``, ``mup_engine_ss.spef``) with the pipe's (``mup_pipe.v``,
+``mup_pipe.spef``), whose extraction is read once for each of ``u_pipe0``
+to ``u_pipe3``.
 
 The views carry no hold arc on ``scan_in``, ``core_rst_n`` and ``trst_n``,
 which the engine's constraints and the integration constraints give no hold
 relation; flat timing's figures for them stand in the table. Everywhere else
-the views may be used for the chip's timing, derated as above.
+the views may be used for the chip's timing, with the integration
+constraints read whole.
+
+4.4 On-chip variation of the views
+----------------------------------
+
+The views' setup and hold checks carry the engine's derates, but their
+clock-to-output arcs do not. This is a limit of the view writer of the
+layout tool, which leaves ``set_timing_derate`` out of the output arcs. The
+engine's constraints set the derates in the session that writes the views.
+A view of run R14 at SS written with them and one written without them have
+the same clock-to-output arcs, early and late, in every delay table, while
+every setup and hold check moves by 17 to 77 ps (22 to 27 ps on
+``rx0_data[0]``), which is the derate taken once.
+
+The integration constraints therefore carry the derate. Where the engine is
+read as its view, they set 0.95 early and 1.05 late on the cell delays of
+the engine's instance, and 1.0 on its cell checks so that a check derate of
+the chip's own does not scale the checks a second time. An instance derate
+takes precedence over the chip's design-wide one for that instance alone,
+in OpenROAD and OpenSTA alike, so the chip needs no setting of its own for
+the views. Where the chip reads the engine's netlist, the instance is
+hierarchical and the constraints set nothing, and the chip's own derates
+reach the engine's cells and nets. Note that the layout tool applies an
+instance derate on a hierarchical instance to every cell inside it, where
+OpenROAD and OpenSTA apply none, which is why the constraints test for the
+view.
+
+Without the derate, every output of the views reads better than flat timing,
+for setup and for hold alike, by 34 to 37 ps at SS and 21 to 25 ps at FF on
+the lane outputs and ``rx*_ready``, and by up to 71 ps on ``scan_out`` and
+51 ps on ``tdo``, whose paths are longer. With it, the views give Table 5.
 
 5 Reset and initialization
 ==========================
@@ -471,7 +498,7 @@ run's power alone; of the engine's 347.8 mW, 336.9 mW is macro power
 pipe at its MBIST power the engine would read about 75 mW less in MBIST; no
 run gives that figure. The activity comes from runs without cell delays, so glitch
 power is left out, and macro power is what Liberty and the SRAM powers of
-Tumen-MUP Engine Specification, section 9, Table 12 state, so the figures are
+Tumen-MUP Engine Specification, section 9, Table 13 state, so the figures are
 estimates.
 
 8.2 Bump grid and supply drop
@@ -533,9 +560,12 @@ around.
      - earliest arrival 0.9 ps, latest 342.3 ps after the reference arrival
        (section 4.2)
    * - Timing views
-     - clock-to-output arcs without derate; ``scan_out`` 5 to 19 ps later
-       than flat; functional mode only
-     - derate the engine's cell arcs; time scan wiring flat (section 4.3)
+     - clock-to-output arcs without derate, which the view writer cannot
+       add, and which the integration constraints give the engine's
+       instance; ``scan_out`` 5 to 19 ps later than flat; functional mode
+       only
+     - read the integration constraints whole; time scan wiring flat with
+       the pipe's netlist and extraction (sections 4.3 and 4.4)
    * - Throughput
      - 3.0 Tb/s an engine, half of the two-lane plan
      - section 7

@@ -604,6 +604,50 @@ the top's lane wire runs straight across the strip. Lane signals, scan data and
 flop at each lane pin. The configuration, acknowledgment, table write, MBIST
 and reset buses have a flop at both ends.
 
+8.5 Spare cells
+---------------
+
+Each level carries groups of spare cells for metal-only changes, spread over
+its standard-cell area on a grid. A group holds 21 RVT cells and their own
+tie cell, 2.289 um2 in all: two ``DFFHQNx1`` flops, four each of
+``NAND2x1``, ``NOR2x1`` and ``INVx1``, two each of ``AOI21x1``, ``OAI21x1``
+and ``BUFx2``, one ``XOR2x1`` and a ``TIELOx1``. The tie cell drives every
+input, the flops' ``CLK`` included, so that no spare is clocked, timed or on
+a scan chain, and every output is open. The cells and their tie net are
+dont_touch from their placement on, which keeps repair, the clock tree and
+the ECO stage off them. Instances are named ``spare_g<k>_<cell><i>``
+(``spare_g<k>_tie`` for the tie cell), and the scan checks leave these names
+out.
+
+The core is cut into the fewest near-square cells of at most 60 um a side,
+and a group stands at the centre of each. A centre inside a macro, a pipe or
+its 2 um halo moves to the nearest row point, and one that then lands within
+20 um of another group is dropped. Every row point lies within 50 um
+(straight line) of a group, in the engine's strips, channels, margins and
+slot too, and every cell of a group lies within 10 um of its grid point after
+placement. Table 11 gives the grid and the groups at each level.
+
+.. table:: Table 11. Spare groups by level
+
+   ================  =======  ===========  ======  =====  ==========  ============
+   Level             Grid     Pitch (um)   Groups  Cells  Area (um2)  Farthest row
+                                                                      point (um)
+   ================  =======  ===========  ======  =====  ==========  ============
+   ``mup_pipe``      4 x 3    45.5 x 49.0  12      264    27.5        33.5
+   ``mup_engine``    16 x 3   59.0 x 56.9  40      880    91.6        44.6
+   ================  =======  ===========  ======  =====  ==========  ============
+
+The engine holds 1,936 spare cells with its four pipes. A pipe's spares add
+0.14 points to its utilization (10.1).
+
+A metal-only change takes a cell from the nearest group. The tie net's wire
+and via to each input that the change uses are cut at M1 and M2, the inputs
+are wired to their new nets and the output is routed, while the cell's other
+inputs stay tied. A spare flop's ``CLK`` joins the nearest leaf net of the
+clock tree. A metal-only change may change signal wiring on M1 to M6 and
+their vias in a pipe, and on M1 to M7 at the top. It leaves the cells'
+placement, the power grid and every layer below M1 unchanged.
+
 9 Power
 =======
 
@@ -629,7 +673,7 @@ derived.
 The peak workload is the heaviest minimum-size translated stream of each
 direction, with a table change every 32 cycles. The smallest frame is 60
 bytes, and a frame is translated only when it holds its whole header stack
-and at least one byte behind it. Table 11 gives the smallest translated frame
+and at least one byte behind it. Table 12 gives the smallest translated frame
 of each kind, with the switching of the engine's RTL at full load on all four
 lanes. Neither direction dominates, so the workload carries the 79-byte
 uplink over IPv6 on lanes 0 and 2 and the 79-byte downlink with an SRH to
@@ -638,7 +682,7 @@ payload beat alternate on every data path there, and the engine's logic
 switches about twice as often as with 64-byte frames. All-macro MBIST is
 analysed as a second case.
 
-.. table:: Table 11. Minimum-size translated streams
+.. table:: Table 12. Minimum-size translated streams
 
    ===============================  ========  =====  =========  =====  ===========  ==============
    Stream                           Frame in  Beats  Frame out  Beats  Lookups a    Switched bits
@@ -652,9 +696,9 @@ analysed as a second case.
    Downlink, SRH, IPv6 peer         79        2      79         2      0.5          416,100
    ===============================  ========  =====  =========  =====  ===========  ==============
 
-Table 12 gives the SRAM power used in the analysis.
+Table 13 gives the SRAM power used in the analysis.
 
-.. table:: Table 12. SRAM power
+.. table:: Table 13. SRAM power
 
    ======================  ===========  ========
    Macro                   Power (mW)   Count
@@ -706,14 +750,18 @@ late arrival of a top register that shares no clock path with the pipe and
 the view hides the pipe's own tree. The same transmit flops bound the pipe's
 hold at FF and the engine's setup at SS, so the pipe's layout repairs setup
 on ``tx*_ready`` against 430 ps and its ECO repairs hold against 420 ps, which
-left 19.6 ps of setup at 400 ps and 3.6 ps of hold in run R13. The engine's
-``tx*_ready`` input buffers are set by its ECO for the same reason (BUFx2_L
-on the west pipes, BUFx2_SL and BUFx3_SL on the east ones). The
+left 19.6 ps of setup at 400 ps and 3.6 ps of hold in run R13. For the same
+reason the engine's ECO leaves one buffer on each ``tx*_ready`` port and
+gives it the master, among the SLVT and LVT buffers of seven sizes, with the
+widest smaller margin of setup at SS and hold at FF less 4 ps, since flat
+timing reads these pins' hold up to 3 ps worse than the pipes' views do. It
+may also resize the pipe's clock tap where that keeps the design's worst
+setup and hold. The
 EtherType bytes of ``rx*_data`` (12, 13, 16 and 17) also feed the
-``rx*_ready`` decision (3.2), and layout repairs them against 375 ps. Table 13
+``rx*_ready`` decision (3.2), and layout repairs them against 375 ps. Table 14
 gives the pipe's budgets.
 
-.. table:: Table 13. Pipe port budgets
+.. table:: Table 14. Pipe port budgets
 
    ============================================  ==========  ======================================
    Ports                                         Budget      Derivation
@@ -745,22 +793,30 @@ nearer taps, the pads matched the pipes at SS only. At FF the pads speed up
 and the far pipe's wire does not, and ``u_pipe3`` stood 33 ps behind
 ``u_pipe0`` against 12 ps at SS (run R12).
 
-The top's own registers are balanced to the pipes' flop arrival, that is the
-pin arrival plus the latency in the pipe's timing model. The top's tree hangs
+The top's own registers are balanced to the pipes' mean flop arrival, that
+is the pin arrival plus the latency in the pipe's timing model, corrected by
+the difference between the pipe's mean flop arrival and the midpoint of its
+earliest and latest tree paths (about -2.7 ps), which the views are written
+with. The port budgets count from the mean arrival of the registers that a
+timer sees, which is the top's registers alone with the pipes' views and
+every flop in flat timing, so the two readings take the same origin only
+when the two means agree. The top's tree hangs
 on the clock port's net behind hops of the trunk's kind, each a BUFx12f and
 70 um of wire, so that its delay scales with the corner as the pipes' does;
 with twelve BUFx2 pads in their place the top stood 15.5 ps early at FF.
 Routing sets the top's tree 30 to 50 ps earlier than the placement estimate,
 so the ECO stage adds BUFx2 pads at its root while each brings the pipes
-closer. The pipe's tree keeps to the same SLVT buffers as the top's, since
+closer, and then gives each pad, one at a time, the SLVT buffer among ten
+sizes that brings the top's mean nearest the pipes' mean. A pad moves the
+top by about 19 ps, and the sizes by 1 to 4 ps. The pipe's tree keeps to the same SLVT buffers as the top's, since
 with RVT buffers the pipes drifted 24 ps against the top between SS and FF.
 
-Table 14 gives the budgets, revised in run R12 to the tree as built: the
+Table 15 gives the budgets, revised in run R12 to the tree as built: the
 trunk and branches take 367 ps to the latest pipe pin and a pipe's own tree
 198 ps, and the insertion delay through the hierarchy is 564 ps against the
 limit of 650 ps, with 26 ps of skew at SS and FF.
 
-.. table:: Table 14. Clock tree budgets
+.. table:: Table 15. Clock tree budgets
 
    ===================================================  ================  ==========
    Part                                                 Insertion         Skew

@@ -8,7 +8,7 @@ Tumen-MUP Engine Release 1.0
 Release 1.0 of ``mup_engine`` is the build of run R14: both levels laid out
 at full size from one clean checkout, each judged whole by the sign-off
 command, and the hand-off views written from that build. The release run
-read commit 65b226a, tagged ``v1.0``. Its verdict lines:
+read commit 65b226a, by which the release is named. Its verdict lines:
 
 ::
 

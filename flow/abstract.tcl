@@ -44,6 +44,19 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name mup_pipe_$corner $::env(VIEW_DIR)/mup_pipe_$corner.lib
 if {$corner eq "slow"} {
+  # The top balances its registers to the pipes' mean flop arrival, which
+  # the view's earliest and latest tree paths do not give
+  source $::env(PROJECT_ROOT)/flow/view_insertion.tcl
+  set clock_slew [get_property [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"] slew_max_rise]
+  set midpoint [view_insertion $::env(VIEW_DIR)/mup_pipe_$corner.lib [lindex $clock_slew 0]]
+  set mean [mean_clock_arrival core_clk]
+  set channel [open $::env(VIEW_DIR)/mup_pipe_clock.txt w]
+  puts $channel "# mup_pipe clock insertion at SS from the clock pin, written with the timing views"
+  puts $channel [format "mean_flop_arrival_ps %.2f" $mean]
+  puts $channel [format "tree_path_midpoint_ps %.2f" $midpoint]
+  puts $channel [format "mean_offset_ps %.2f" [expr {$mean - $midpoint}]]
+  close $channel
+
   set lef $::env(VIEW_DIR)/mup_pipe.lef
   write_abstract_lef -bloat_occupied_layers $lef
 

@@ -193,13 +193,28 @@ gds-repeat: $(mup_pipe_RESULTS)/6_final.def
 	  echo "CHECK FAIL gds-repeat: the undated streams differ"; exit 1; \
 	else echo "CHECK PASS gds-repeat: two streams of the pipe, one SHA-256 once undated"; fi
 
+# Each level's final extraction equals, header aside, the one that its
+# whole sign-off run made from the same DEF, so that the flow, the pipe's
+# views and flat timing read what sign-off reads
+EXTRACTION_PAIRS ?= mup_pipe=build/mup_pipe/final.spef,build/signoff/mup_pipe/parasitics/SS.spef \
+                    mup_engine=build/mup_engine/final.spef,build/signoff/mup_engine/parasitics/SS.spef
+
+.PHONY: extraction-check
+extraction-check:
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	$(call check_run,$(CHECK_DIR)/extraction.log,python3 tests/spef_match.py $(addprefix --pair ,$(EXTRACTION_PAIRS)),extraction-check); \
+	[ $$failed -eq 0 ]
+
 # Every check runs, and the summary counts the misses
+LEVEL_CHECKS = extraction-check flat-timing clock-hierarchy slvt-share utilization gds-check
+
 level-checks:
 	@failed=0; \
-	for check in flat-timing clock-hierarchy slvt-share utilization gds-check; do \
+	for check in $(LEVEL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "level-checks: $$failed of 5 failed"; [ $$failed -eq 0 ]
+	echo "level-checks: $$failed of $(words $(LEVEL_CHECKS)) failed"; [ $$failed -eq 0 ]
 
 # -----------------------------------------------------------------------------
 # Summed drop
@@ -235,7 +250,8 @@ mbist-drop:
 
 # Each check must fail once on a broken input: limits no layout can meet, a
 # pipe extraction without one loaded net, a level's report without its
-# drop figure, or the flow's own dated stream of the pipe
+# drop figure, the flow's own dated stream of the pipe, or the router's own
+# extraction of the pipe against sign-off's
 .PHONY: level-checks-negative
 level-checks-negative:
 	@mkdir -p $(CHECK_DIR)/negative
@@ -250,7 +266,8 @@ level-checks-negative:
 	           "utilization CHECK_ASPECT_PCT=0" \
 	           "summed-drop DROP_LIMIT_PCT=0.001" \
 	           "summed-drop DROP_CASES=workload=$(CHECK_DIR)/negative/no_drop.json,$(CHECK_DIR)/negative/no_drop.json" \
-	           "gds-check GDS_CHECK_FILES=$(CHECK_PIPE_BASE)/6_final.gds"; do \
+	           "gds-check GDS_CHECK_FILES=$(CHECK_PIPE_BASE)/6_final.gds" \
+	           "extraction-check EXTRACTION_PAIRS=mup_pipe=$(CHECK_PIPE_BASE)/6_final.spef,build/signoff/mup_pipe/parasitics/SS.spef"; do \
 	  set -- $$run; \
 	  log=$(CHECK_DIR)/negative/$$1.log; \
 	  if ! $(MAKE) --no-print-directory CHECK_DIR=$(CHECK_DIR)/negative $$run > $$log 2>&1 \

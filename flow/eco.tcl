@@ -184,8 +184,10 @@ if {[info exists ::env(ECO_SETUP_AGAIN)] && $::env(ECO_SETUP_AGAIN)} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 # A level's own steps after the repairs
-if {[info exists ::env(ECO_POST_REPAIR)] && $::env(ECO_POST_REPAIR) ne ""} {
-  source $::env(ECO_POST_REPAIR)
+if {[info exists ::env(ECO_POST_REPAIR)]} {
+  foreach script $::env(ECO_POST_REPAIR) {
+    source $script
+  }
 }
 puts [format "eco: after repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 detailed_placement

@@ -23,7 +23,8 @@ PIPE_DIR     = build/mup_pipe
 ENGINE_DIR   = build/mup_engine
 
 # The pipe's abstract, by which the top places and times it
-PIPE_VIEWS   = $(PIPE_DIR)/mup_pipe.lef $(foreach corner,slow typical fast,$(PIPE_DIR)/mup_pipe_$(corner).lib)
+PIPE_VIEWS   = $(PIPE_DIR)/mup_pipe.lef $(foreach corner,slow typical fast,$(PIPE_DIR)/mup_pipe_$(corner).lib) \
+               $(PIPE_DIR)/mup_pipe_clock.txt
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -79,10 +80,11 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4_* *DFFLQx4_*
 # Every file a level's layout reads beside its netlist: constraints, the
 # level's configuration and scripts, and the shared stage scripts. Any change
 # redoes that level's layout from the floorplan.
-LAYOUT_SCRIPTS = flow/tapcell.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/write_placed.tcl \
+LAYOUT_SCRIPTS = flow/tapcell.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
+                 flow/spare_group.tcl flow/spare_cells.tcl flow/write_placed.tcl \
                  flow/clock_wires.tcl flow/cts.tcl flow/layer_rc.tcl
 LAYOUT_INPUTS_mup_pipe   = constraints/mup_pipe.sdc $(wildcard flow/mup_pipe/*) $(LAYOUT_SCRIPTS)
-LAYOUT_INPUTS_mup_engine = constraints/mup_engine.sdc $(wildcard flow/mup_engine/*) \
+LAYOUT_INPUTS_mup_engine = constraints/mup_engine.sdc $(wildcard flow/mup_engine/*) flow/view_insertion.tcl \
                            $(LAYOUT_SCRIPTS) \
                            $(PIPE_VIEWS)
 
@@ -157,21 +159,43 @@ route-engine: $(mup_engine_WORK)/handoff.stamp
 # The engine's ECO repairs setup with a wider margin, with the router's own
 # settings, and again after the hold buffers, whose margin is narrow. Its
 # setup repair keeps to the flow's cells; hold repair may use delay cells.
+# Each tx*_ready port is then left one buffer, chosen for its window
+# (flow/mup_engine/ready_window.tcl).
 ENGINE_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_AGAIN=1 ECO_HOOK=$(PNR_ECO_HOOK) \
                       ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_HOLD_CELLS="HB*xp67_ASAP7*" ECO_HOLD_KEEP="tx*_ready" \
                       ECO_PORT_BUFFERS="tx0_ready:BUFx2_ASAP7_75t_L tx1_ready:BUFx2_ASAP7_75t_L \
                                         tx2_ready:BUFx2_ASAP7_75t_SL tx3_ready:BUFx3_ASAP7_75t_SL" \
-                      ECO_POST_REPAIR=$(PROJECT_ROOT)/flow/hold_trim.tcl
+                      ECO_POST_REPAIR="$(PROJECT_ROOT)/flow/hold_trim.tcl $(PROJECT_ROOT)/flow/mup_engine/ready_window.tcl" \
+                      READY_HOLD_ALLOWANCE=4 READY_SETUP_ALLOWANCE=2 \
+                      READY_TAP_CELLS="$(foreach size,4 4f 5 6f 8 10 12f 16f,BUFx$(size)_ASAP7_75t_SL)" \
+                      READY_CELLS="$(foreach size,2 3 4 4f 5 6f 8,BUFx$(size)_ASAP7_75t_SL BUFx$(size)_ASAP7_75t_L)"
 
 # The ECO stage starts again from the routed and filled database whenever
 # its own scripts change
-ECO_INPUTS_mup_pipe   = flow/eco.tcl $(PNR_ECO_HOOK)
-ECO_INPUTS_mup_engine = flow/eco.tcl flow/mup_engine/clock_balance.tcl flow/hold_trim.tcl $(PNR_ECO_HOOK)
+ECO_INPUTS_mup_pipe   = flow/eco.tcl flow/extract.tcl $(PNR_ECO_HOOK)
+ECO_INPUTS_mup_engine = flow/eco.tcl flow/extract.tcl flow/mup_engine/clock_balance.tcl flow/view_insertion.tcl \
+                        flow/hold_trim.tcl flow/mup_engine/ready_window.tcl \
+                        $(PNR_ECO_HOOK)
 
 # The ECO stage repairs the routed database with the first final stage's
 # extraction and routes the changed nets again; the final stage then runs
 # once more on its result.
-HANDOFF_FILES = def v spef sdc
+HANDOFF_FILES = def v sdc
+
+# Both extractions, the ECO's and the final one, are made from the level's
+# DEF by OpenROAD's extractor with the kit's rules, as sign-off makes its
+# own. The router's extractor put 8% more capacitance on the engine's nets
+# and read the top's clock tree about 7 ps early, so the ECO, the pipe's
+# views and flat timing read figures that sign-off did not (run R14).
+# LEVEL_EXTRACT LEVEL DEF SPEF
+EXTRACT_LEF_mup_pipe   =
+EXTRACT_LEF_mup_engine = EXTRA_LEF=$(PROJECT_ROOT)/$(PIPE_DIR)/mup_pipe.lef
+define LEVEL_EXTRACT
+FINAL_DEF=$(2) SPEF_OUT=$(3).new PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) $(EXTRACT_LEF_$(1)) \
+	  $(EXTRACTOR) -exit -no_init -threads $(ROUTE_CORES) flow/extract.tcl > build/$(1)/extract.log 2>&1 \
+	  || (tail -20 build/$(1)/extract.log; exit 1)
+	mv $(3).new $(3)
+endef
 PIPE_MACRO_LIBS   = "$(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram7_64x256.lib" \
                     "$(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram7_64x256.lib"
 ENGINE_MACRO_LIBS = "$(ASAP7_LIBS)/fakeram7_2048x39.lib $(PIPE_DIR)/mup_pipe_slow.lib" \
@@ -193,7 +217,7 @@ build/$(1)/eco.inputs: build/$(1)/eco.settings
 $$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_3_fillcell.odb build/$(1)/eco.inputs
 	cp $$< $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_FLOW) NUM_CORES=$(ROUTE_CORES) finish > build/$(1)/finish.log 2>&1 || (tail -30 build/$(1)/finish.log; exit 1)
-	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_RESULTS)/5_4_eco_input.spef
+	$$(call LEVEL_EXTRACT,$(1),$$($(1)_RESULTS)/6_final.def,$$($(1)_RESULTS)/5_4_eco_input.spef)
 	ROUTED_DB=$$< OUT_DB=$$@ SPEF=$$($(1)_RESULTS)/5_4_eco_input.spef LEVEL_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc \
 	PROJECT_ROOT=$(PROJECT_ROOT) PIPE_VIEW_DIR=$(PROJECT_ROOT)/$(PIPE_DIR) \
 	MACRO_LIBS='$(3)' FILL_CELLS="$(ECO_FILL_CELLS)" REPORTS=$$(subst results,reports,$$($(1)_RESULTS)) \
@@ -205,6 +229,7 @@ $$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_RESULTS)/5_3_fillcell.odb build/$(1)/eco.i
 final-$(2): route-$(2) $$($(1)_RESULTS)/5_4_eco.odb
 	$$($(1)_FLOW) NUM_CORES=$(ROUTE_CORES) finish > build/$(1)/finish.log 2>&1 || (tail -30 build/$(1)/finish.log; exit 1)
 	for kind in $(HANDOFF_FILES); do cp $$($(1)_RESULTS)/6_final.$$$$kind build/$(1)/final.$$$$kind || exit 1; done
+	$$(call LEVEL_EXTRACT,$(1),build/$(1)/final.def,build/$(1)/final.spef)
 	$(KLAYOUT) -zz -r flow/gds_stream.py -rd in_gds=$$($(1)_RESULTS)/6_final.gds -rd out_gds=build/$(1)/final.gds.new \
 	  > build/$(1)/gds_stream.log 2>&1 || (cat build/$(1)/gds_stream.log; exit 1)
 	python3 flow/gds_checksum.py build/$(1)/final.gds.new --name final.gds > build/$(1)/final.gds.sha256
@@ -241,7 +266,7 @@ bump-sources:
 # whose content is unchanged keeps its file and date, since the stock flow
 # lays the top out again from synthesis when a LEF it reads is newer.
 PIPE_STAGE ?= 6_final
-PIPE_SPEF   = $(if $(filter 6_final,$(PIPE_STAGE)),STAGE_SPEF=$(mup_pipe_RESULTS)/6_final.spef)
+PIPE_SPEF   = $(if $(filter 6_final,$(PIPE_STAGE)),STAGE_SPEF=$(PIPE_DIR)/final.spef)
 $(PIPE_VIEWS):
 	$(MAKE) --no-print-directory abstract-pipe
 
@@ -270,7 +295,7 @@ abstract-pipe: $(mup_pipe_RESULTS)/$(PIPE_STAGE).odb
 REPORT_MODE   ?= func
 REPORT_CORNER ?= slow
 ENGINE_STAGE  ?= 6_final
-ENGINE_SPEF    = $(if $(filter 6_final,$(ENGINE_STAGE)),STAGE_SPEF=$(mup_engine_RESULTS)/6_final.spef)
+ENGINE_SPEF    = $(if $(filter 6_final,$(ENGINE_STAGE)),STAGE_SPEF=$(ENGINE_DIR)/final.spef)
 
 .PHONY: report-pipe report-engine
 report-pipe:
@@ -292,26 +317,60 @@ report-engine:
 # Floorplan and scan checks
 # -----------------------------------------------------------------------------
 
+# Spare groups: SPARE_CHECK LAYOUT LEVEL TOOL LOG. The DEF shows contents,
+# places, ties and reach; the stage database, read by the layout tool, also
+# shows dont_touch, which DEF does not carry. A run passes by its exit status
+# together with its closing line.
+SPARE_CHECK = SPARE_LAYOUT=$(1) LEVEL_CONFIG=flow/$(2)/config.mk \
+              $(if $(filter mup_engine,$(2)),EXTRA_LEF=$(PIPE_DIR)/mup_pipe.lef) \
+              $(3) -exit -no_init flow/check_spares.tcl > $(4) 2>&1 && grep -q '^CHECK PASS' $(4); \
+              status=$$?; grep -E '^(PASS|FAIL|INFO|FIGURE|CHECK)|^      ' $(4) || tail -5 $(4); \
+              echo "check-spares: $(notdir $(1)) $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; exit $$status
+
 .PHONY: check-floorplan check-floorplan-pipe check-floorplan-engine
 check-floorplan: check-floorplan-pipe check-floorplan-engine
 check-floorplan-pipe:
 	PLACED_DEF=$(mup_pipe_RESULTS)/3_place.def LEVEL_CONFIG=flow/mup_pipe/config.mk \
 	  $(VIEWER) -exit -no_init flow/check_floorplan.tcl
+	@$(call SPARE_CHECK,$(mup_pipe_RESULTS)/3_place.def,mup_pipe,$(VIEWER),$(PIPE_DIR)/spares_placed_def.log)
+	@$(call SPARE_CHECK,$(mup_pipe_RESULTS)/3_place.odb,mup_pipe,$(PNR_EXE),$(PIPE_DIR)/spares_placed_db.log)
 check-floorplan-engine:
 	PLACED_DEF=$(mup_engine_RESULTS)/3_place.def LEVEL_CONFIG=flow/mup_engine/config.mk \
 	EXTRA_LEF=$(PIPE_DIR)/mup_pipe.lef \
 	  $(VIEWER) -exit -no_init flow/check_floorplan.tcl
+	@$(call SPARE_CHECK,$(mup_engine_RESULTS)/3_place.def,mup_engine,$(VIEWER),$(ENGINE_DIR)/spares_placed_def.log)
+	@$(call SPARE_CHECK,$(mup_engine_RESULTS)/3_place.odb,mup_engine,$(PNR_EXE),$(ENGINE_DIR)/spares_placed_db.log)
 
-# Routed layouts: macros, placement, supplies, wiring and router markers
+# Routed layouts: macros, placement, supplies, wiring and router markers,
+# then the spare groups on the hand-off DEF and the final database
 .PHONY: check-routed check-routed-pipe check-routed-engine
 check-routed: check-routed-pipe check-routed-engine
 check-routed-pipe:
 	FINAL_DEF=$(PIPE_DIR)/final.def DRC_REPORT=$(subst results,reports,$(mup_pipe_RESULTS))/5_route_drc.rpt \
 	  $(VIEWER) -exit -no_init flow/check_routed.tcl
+	@$(call SPARE_CHECK,$(PIPE_DIR)/final.def,mup_pipe,$(VIEWER),$(PIPE_DIR)/spares_final_def.log)
+	@$(call SPARE_CHECK,$(mup_pipe_RESULTS)/6_final.odb,mup_pipe,$(PNR_EXE),$(PIPE_DIR)/spares_final_db.log)
 check-routed-engine:
 	FINAL_DEF=$(ENGINE_DIR)/final.def DRC_REPORT=$(subst results,reports,$(mup_engine_RESULTS))/5_route_drc.rpt \
 	EXTRA_LEF=$(PIPE_DIR)/mup_pipe.lef \
 	  $(VIEWER) -exit -no_init flow/check_routed.tcl
+	@$(call SPARE_CHECK,$(ENGINE_DIR)/final.def,mup_engine,$(VIEWER),$(ENGINE_DIR)/spares_final_def.log)
+	@$(call SPARE_CHECK,$(mup_engine_RESULTS)/6_final.odb,mup_engine,$(PNR_EXE),$(ENGINE_DIR)/spares_final_db.log)
+
+# The spare check must fail on the pipe's placed DEF without one group
+SPARE_NEGATIVE_DIR = build/negative/spares
+
+.PHONY: check-spares-negative
+check-spares-negative:
+	@mkdir -p $(SPARE_NEGATIVE_DIR)
+	@python3 tests/cut_spare_group.py $(mup_pipe_RESULTS)/3_place.def $(SPARE_NEGATIVE_DIR)/3_place.def --group 5
+	@if ($(call SPARE_CHECK,$(SPARE_NEGATIVE_DIR)/3_place.def,mup_pipe,$(VIEWER),$(SPARE_NEGATIVE_DIR)/check.log)) \
+	  > $(SPARE_NEGATIVE_DIR)/make.log; then \
+	  cat $(SPARE_NEGATIVE_DIR)/make.log; echo "check-spares-negative: FAIL, the check passed a layout without group 5"; exit 1; \
+	elif grep -q '^CHECK FAIL' $(SPARE_NEGATIVE_DIR)/check.log; then \
+	  grep -E '^FAIL|^FIGURE spare_groups' $(SPARE_NEGATIVE_DIR)/check.log; \
+	  echo "check-spares-negative: the check failed without group 5, as it must"; \
+	else cat $(SPARE_NEGATIVE_DIR)/make.log; echo "check-spares-negative: FAIL, the check did not run"; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Pictures

@@ -13,9 +13,10 @@ set first_chain [expr {[info exists ::env(SCAN_FIRST)] ? $::env(SCAN_FIRST) : 0}
 # Scan flops by location
 # -----------------------------------------------------------------------------
 
+# Spare cells are left out by name, should a spare flop exist already
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_g* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $x $y $inst]
   }

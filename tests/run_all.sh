@@ -22,7 +22,7 @@ lane_pipe_early=(signoff-early-pipe)
 lane_engine_place=(final-pipe abstract-pipe synth-engine place-engine)
 lane_engine_early=(signoff-early-engine)
 lane_layout=(final-engine)
-lane_routed=(check-slack check-floorplan check-routed equiv gate gate-negative)
+lane_routed=(check-slack check-floorplan check-spares-negative check-routed equiv gate gate-negative)
 
 run_step() {
   local step=$1 start result

@@ -10,39 +10,17 @@ proc slow_arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# A pipe's own tree, midway between early and late, from its slow view at the
-# slew on its clock pin
-proc view_insertion {view slew} {
-  set channel [open $view]
-  set text [read $channel]
-  close $channel
-  set sum 0.0
-  foreach kind {min max} {
-    set at [string first "${kind}_clock_tree_path" $text]
-    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $text -> template values
-    set at [string first "lu_table_template($template)" $text]
-    regexp -start $at {index_1\("([^"]+)"} $text -> index
-    set slews  [split $index ,]
-    set delays [split $values ,]
-    set delay  [lindex $delays end]
-    for {set i 1} {$i < [llength $slews]} {incr i} {
-      if {$slew <= [lindex $slews $i]} {
-        set low   [lindex $slews [expr {$i - 1}]]
-        set share [expr {($slew - $low) / ([lindex $slews $i] - $low)}]
-        set delay [expr {[lindex $delays [expr {$i - 1}]] * (1 - $share) + [lindex $delays $i] * $share}]
-        break
-      }
-    }
-    set sum [expr {$sum + $delay}]
-  }
-  return [expr {$sum / 2.0}]
-}
-
-# The flow sources this file inside a procedure, so the view's name is global
+# The flow sources this file inside a procedure, so the view's name is global.
+# The view's tree paths give the earliest and latest flop, and the pipe's
+# flops lie on average mean_offset_ps from their midpoint (written with the
+# views by flow/abstract.tcl).
+source $::env(PROJECT_ROOT)/flow/view_insertion.tcl
 set ::pipe_view $::env(PIPE_VIEW_DIR)/mup_pipe_slow.lib
+set ::pipe_mean_offset [view_mean_offset $::env(PIPE_VIEW_DIR)/mup_pipe_clock.txt]
 proc pipe_flops {name} {
   set pin [get_pins $name/core_clk]
-  return [expr {[slow_arrival $pin] + [view_insertion $::pipe_view [get_property $pin slew_max_rise]]}]
+  return [expr {[slow_arrival $pin] + [view_insertion $::pipe_view [get_property $pin slew_max_rise]] \
+    + $::pipe_mean_offset}]
 }
 
 # Pads of one pipe, from its tap back toward the spine
@@ -126,7 +104,47 @@ proc rebalance_pipes {pad_cell step} {
     incr added
   }
   puts [format "top registers: %d pads added, pipes within %.1f ps of them, from %.1f ps" $added $before $first]
+  trim_top_pads
   set_dont_touch [get_cells {u_pipe*_clock_* top_clock_pad*}]
+}
+
+# A pad moves the top's registers by a whole buffer delay, about 19 ps, which
+# left their mean 10 ps after the pipes' flops. The port budgets count from
+# the mean of the registers that a timer sees: the top's alone with the
+# pipes' views, every flop in flat timing. The pads at the root are given,
+# one at a time, the master among these that brings the top's mean nearest
+# the pipes' mean, so that both readings take the same origin.
+set ::top_pad_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+                     BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+                     BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+proc top_offset {} {
+  set sum 0.0
+  set pipes [get_pins u_pipe*/core_clk]
+  foreach pin $pipes {
+    set sum [expr {$sum + [pipe_flops [get_name [get_cells -of_objects $pin]]]}]
+  }
+  return [expr {[mean_clock_arrival core_clk slow] - $sum / [llength $pipes]}]
+}
+
+proc trim_top_pads {} {
+  set first [top_offset]
+  foreach pad [get_cells -quiet top_clock_pad*] {
+    set name [get_full_name $pad]
+    set best_cell [get_property $pad ref_name]
+    set best [expr {abs([top_offset])}]
+    foreach cell $::top_pad_cells {
+      replace_cell $name $cell
+      set offset [expr {abs([top_offset])}]
+      if {$offset < $best} {
+        set best $offset
+        set best_cell $cell
+      }
+    }
+    replace_cell $name $best_cell
+    puts [format "top pad %s: %s, top registers %.1f ps from the pipes' mean" $name $best_cell [top_offset]]
+  }
+  puts [format "top registers: %.1f ps from the pipes' flops on average, from %.1f ps" [top_offset] $first]
 }
 
 # The largest distance of a pipe's flops from the top's registers

@@ -71,7 +71,7 @@ export SCAN_EXCLUDE           = *sync*
 export SCAN_BLOCKS            = u_pipe0 u_pipe1 u_pipe2 u_pipe3
 export SCAN_BLOCK_CHAINS      = 16
 export POST_FLOORPLAN_TCL     = $(PROJECT_ROOT)/flow/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/post_global_place.tcl
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -79,6 +79,14 @@ export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 export PLACE_DENSITY          = 0.60
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/write_placed.tcl
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+export SPARE_PITCH            = 60
+export SPARE_REACH            = 50
+export SPARE_TOLERANCE        = 10
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair

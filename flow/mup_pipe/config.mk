@@ -67,7 +67,7 @@ export PDN_TCL                = $(PROJECT_ROOT)/flow/mup_pipe/pdn.tcl
 export SCAN_CHAINS            = 16
 export SCAN_EXCLUDE           = *u_sync*
 export POST_FLOORPLAN_TCL     = $(PROJECT_ROOT)/flow/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/post_global_place.tcl
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -75,6 +75,17 @@ export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 export PLACE_DENSITY          = 0.70
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/write_placed.tcl
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Spare groups stand on a grid of at most SPARE_PITCH um. The spare check
+# holds each cell within SPARE_TOLERANCE um of its grid point and every row
+# point within SPARE_REACH um of a group.
+export SPARE_PITCH            = 60
+export SPARE_REACH            = 50
+export SPARE_TOLERANCE        = 10
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair

@@ -11,6 +11,7 @@ import os
 import re
 import sys
 
+from gate_netlist import SPARE
 from prepare_netlists import PHYSICAL_ONLY
 
 PIPES = ["u_pipe0", "u_pipe1", "u_pipe2", "u_pipe3"]
@@ -503,7 +504,8 @@ def parity(elements):
 
 
 def scan_flops(level, library):
-    return [name for name, cell in level.cells.items() if (library.kind(cell) or ("",))[0] == "flop"]
+    return [name for name, cell in level.cells.items()
+            if (library.kind(cell) or ("",))[0] == "flop" and not SPARE.match(name)]
 
 
 def compare(options, netlist_chains, layout_chains, pipe_netlist, pipe_chains, engine_netlist):

@@ -14,6 +14,10 @@ MODEL_PORTS = re.compile(r"^module[ \t]+(\w+)[ \t]*\((.*?)\);(.*?)^endmodule", r
 BUFFERS = re.compile(r"^(BUF|HB)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
 
+# Spare cells stand outside the chains by design, so they are left out of
+# the scan flops by name
+SPARE = re.compile(r"^\\?spare_g\d+_")
+
 
 def net_name(text):
     text = text.strip()
@@ -210,7 +214,8 @@ class Chains:
         return self.trace(start)["flops"]
 
     def scan_flops(self):
-        return [name for name, (cell, _) in self.instances.items() if cell.startswith("SDF")]
+        return [name for name, (cell, _) in self.instances.items()
+                if cell.startswith("SDF") and not SPARE.match(name)]
 
     def enable_faults(self, port="scan_en"):
         """Scan flops whose SE does not follow scan_en through buffers and inverter pairs."""

@@ -116,6 +116,7 @@ matplotlib (Debian `python3-matplotlib`); nothing else reads them.
 | `make views-vs-flat` | the engine's timing views against flat timing, port class by port class |
 | `make gds-repeat` | the pipe streamed twice, one SHA-256 once undated |
 | `make level-checks-negative` | each level check and the summed drop run on a broken input |
+| `make check-spares-negative` | the spare check on the pipe's placed layout without one spare group |
 | `make gate` | scan, four-state reset, MBIST and TAP runs on the routed netlists |
 | `make handoff` | the engine's views for the chip under `build/handoff/`; `make handoff-commit` copies the small ones to `handoff/` |
 | `make model` | the Murphi protocol models (outside CI) |
