@@ -9,10 +9,13 @@ This note is for the chip team that places ``mup_engine`` twice on the router
 die. It gives the engine's outline, pins, clock entry, port budgets, the
 ``tx*_ready`` window, its timing views against flat timing, reset sequence,
 throughput, power and supply grid as built, and the limits that the chip must
-plan around. Every figure names the run it came from. Run R14 is the build
-they were read from: both levels laid out from commit 03cbdac, whose layout
-inputs commit b441b49 keeps, and judged whole by sign-off at commit b441b49
-(run record R14); release 1.0 is that build. Ports, packets and registers are defined in
+plan around. Every figure names the run it came from. The budgets' origin
+(section 4.1), the ``tx*_ready`` window (section 4.2) and the hand-off list
+are those of run R15, the build of release 1.1, laid out at commit 85c9734
+and judged whole by sign-off at commit 1b58a65 (run record R15), which adds
+spare cells and changes the layout's extraction and clock balance. The other
+figures are those of run R14, the build of release 1.0, and are not yet
+read again on R15's build. Ports, packets and registers are defined in
 Tumen-MUP Engine Interface, and the structure behind them in Tumen-MUP Engine
 Specification.
 
@@ -141,9 +144,10 @@ a synchronizer or carries a static mode bit.
 -----------
 
 Every budget counts from the mean clock arrival at the top's registers, as
-the engine's constraints set it. Sign-off of run R14 measured that arrival
-(``clock_arrival_core_clk_func_*_ns`` in its report) as 565.9 ps at SS,
-447.4 ps at TT and 385.2 ps at FF after the ``core_clk`` pin. The
+the engine's constraints set it. Sign-off of run R15 measured that arrival
+(``clock_arrival_core_clk_func_*_ns`` in its report) as 568.4 ps at SS,
+448.6 ps at TT and 384.9 ps at FF after the ``core_clk`` pin (R14: 565.9,
+447.4 and 385.2 ps). The
 chip's flops that launch into or capture from the engine's ports must
 therefore see ``core_clk`` at the same arrival, that is the engine's pin must
 lead them by the engine's own insertion at each corner. Inputs are driven by
@@ -209,11 +213,11 @@ pipe's budgets allow 60 ps for the top's buffered wire on each lane port
 ``tx*_ready`` has the least room of any port. The same transmit flops inside
 each pipe bound the pipe's hold at FF and the engine's setup at SS, and delay
 added for one takes about 2.4 times as much from the other (run record R13,
-section 5). Table 4 gives the margin on each pin by sign-off's timer with
-sign-off's own extraction of run R14 (``make ready-trace``), setup at SS and
-hold at FF, and flat through both levels.
+section 5). Table 4 gives the margin on each pin by sign-off's timer and
+flat through both levels, each with sign-off's extraction of run R15
+(``make ready-trace``), setup at SS and hold at FF.
 
-.. list-table:: Table 4. tx*_ready margins in ps (func and capture / mbist), run R14, sign-off's extraction of both levels
+.. list-table:: Table 4. tx*_ready margins in ps (func and capture / mbist), run R15, sign-off's extraction of both levels
    :header-rows: 1
 
    * - Pin
@@ -222,43 +226,41 @@ hold at FF, and flat through both levels.
      - Hold at FF, sign-off's timer
      - Hold at FF, flat
    * - ``tx0_ready``
-     - +2.72 / +2.71
-     - +9.44 / +8.22
-     - +4.59 / +3.90
-     - -0.03 / -0.34
+     - +4.39 / +2.94
+     - +3.44 / +4.27
+     - +7.38 / +6.86
+     - +3.83 / +4.56
    * - ``tx1_ready``
-     - +2.98 / +2.97
-     - +9.70 / +8.48
-     - +4.05 / +3.36
-     - -0.58 / -0.89
+     - +7.70 / +6.26
+     - +6.78 / +7.61
+     - +7.45 / +6.92
+     - +3.86 / +4.60
    * - ``tx2_ready``
-     - +3.49 / +3.48
-     - +10.18 / +8.96
-     - +7.01 / +6.32
-     - +2.41 / +2.10
+     - +3.90 / +2.46
+     - +2.97 / +3.80
+     - +7.01 / +6.49
+     - +3.48 / +4.21
    * - ``tx3_ready``
-     - +2.33 / +2.33
-     - +8.96 / +7.75
-     - +9.71 / +9.02
-     - +5.13 / +4.82
+     - +7.87 / +6.43
+     - +6.95 / +7.78
+     - +8.65 / +8.13
+     - +5.09 / +5.82
 
-The sign-off columns are OpenROAD on the engine with the pipes' views and
-sign-off's extraction, as sign-off reads it: its ``tx3_ready`` figure,
-+2.33 ps, is the one in sign-off's own report. The flat columns time both
-levels' netlists with sign-off's extraction of each. In shift the pins have
-more than 8.8 ns of setup and no hold relation.
+The sign-off columns are OpenROAD on the engine with the pipes' views, as
+sign-off reads it. The flat columns time both levels' netlists. In shift the
+pins have more than 8.8 ns of setup and no hold relation. The two readings
+differ by up to 1.4 ps on setup and 3.6 ps on hold, because each counts the
+budget from the register nearest its own mean clock arrival (the top's
+registers with the views, every flop flat), and those registers differ in
+their early and late arrivals.
 
-The window follows from it. Counted from the reference arrival of section
-4.1 at the same corner, ``tx*_ready`` may arrive at the engine's pin as late
-as 340 ps plus the setup margin at SS, and as early as 0 ps less the hold
-margin at FF. By sign-off's reading that is from -3.4 ps (``tx1_ready``,
-mbist) to 342.3 ps (``tx3_ready``). Flat timing, which sees the pipes'
-transmit flops and their clock directly, narrows the early edge: hold at FF
-misses by up to 0.89 ps on ``tx0_ready`` and ``tx1_ready``, so the earliest
-arrival must be +0.9 ps, not 0 ps. The window is therefore 0.9 ps to
-342.3 ps after the reference arrival, and the chip's earliest ``tx*_ready``
-must stay at least 1 ps later than the integration constraints' minimum of
-0 ps. A chip change costs picosecond for picosecond:
+The window follows from the smaller margin of the two readings. Counted from
+the reference arrival of section 4.1 at the same corner, ``tx*_ready`` may
+arrive at the engine's pin as late as 342.4 ps (340 ps and 2.46 ps of setup
+at SS, ``tx2_ready`` in mbist) and as early as -3.4 ps (3.48 ps of hold at
+FF, ``tx2_ready`` flat). The integration constraints' range, 0 ps to 340 ps,
+lies inside it on every pin in every mode. A chip change costs picosecond for
+picosecond:
 
 - a later ``tx*_ready`` at the pin takes its delay from the setup margin,
   and an earlier one from the hold margin;
@@ -269,11 +271,9 @@ must stay at least 1 ps later than the integration constraints' minimum of
   setup.
 
 So beyond the insertion that section 4.1 already counts, the engine's clock
-may reach its registers at most 2.3 ps earlier than the traffic manager's
-launching flop assumes, and a later engine clock must be paid for by a
-later ``tx*_ready``, ps for ps, on top of the 0.9 ps above. Any wire that
-the chip adds to ``tx*_ready`` beyond the 340 ps budget comes from the
-2.3 ps setup margin alone.
+may reach its registers at most 2.4 ps earlier and 3.4 ps later than the
+traffic manager's flops assume, and any wire that the chip adds to
+``tx*_ready`` beyond the 340 ps budget comes from the 2.4 ps setup margin.
 
 4.3 Timing views against flat timing
 ------------------------------------

@@ -176,6 +176,16 @@ from sign-off's slack check with its own extraction. Table 1 lists the runs.
      - 50 (pipe), 11 (engine)
      - 0 (router)
      - pipe 27,635 die; engine 163,445 die
+   * - R15
+     - pipe, engine
+     - 23adfad
+     - extraction as sign-off's, clock balance to the pipes' mean, tx*_ready window, spare cells, whole sign-off
+     - engine +2.5 (mbist, sign-off); pipe +8.9; flat +3.0 (func, capture)
+     - 0 (sign-off)
+     - engine +6.5 at FF (sign-off); pipe +3.5; flat +3.5 at FF (func, capture)
+     - 58 (pipe), 271 (engine)
+     - 0 (router)
+     - pipe 27,635 die; engine 163,445 die
 
 R02 and R03 were made from RTL with the staging-register fault and are
 superseded by R04. R06 records the testbench runs and the mutation check,

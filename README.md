@@ -13,7 +13,7 @@ at 1.475 GHz (678 ps), with full scan.
 
 ![Engine layout](doc/images/engine_layout.png)
 
-The picture shows the routed engine of run R14, 945.9 x 172.8 um, with the
+The picture shows the routed engine of run R15, 945.9 x 172.8 um, with the
 four pipes and the top slot between `u_pipe1` and `u_pipe2`; the M8 and M9
 supply straps are left out. [The routed pipe](doc/images/pipe_layout.png) is
 beside it; `make doc-images` makes both from the routed layouts.
@@ -28,66 +28,75 @@ recorded in [runs/](runs/index.rst).
 
 ## Status
 
-**Release 1.0** (tag `v1.0`, commit 65b226a, run R14). Both levels give
-SIGNOFF PASS on one build, laid out from a clean checkout, and pass
-sign-off's release bars; every own check of `make signoff` passes on the
-same build. The release note is [doc/release_1.0.rst](doc/release_1.0.rst),
-and the run record [runs/r14_closing.rst](runs/r14_closing.rst). Both levels
-are routed to GDS at full size with one lane per pipe (the sizing decision
-is in run record R01).
+Releases are named by their commit.
 
-The RTL is frozen at commit 23adfad (run R13). Run R14 laid both levels out
-from an empty build at commit 03cbdac; `make signoff` ran start to end in a
-clean checkout of commit b441b49, whose layout inputs are 03cbdac's, with
-both whole runs recorded in `runs/signoff.csv`; `make release` ran both
-levels under the release bars at commit 65b226a, which adds only that
-record and the hand-off manifest. The figures below come from those runs.
-Later commits change documents only.
+| Release | Commit | Run | Release run |
+|---|---|---|---|
+| 1.0 | 65b226a | R14 | both levels SIGNOFF PASS under the release bars |
+| 1.1 | 1b58a65 | R15 | not yet run |
 
-Closed in R14: the engine's setup on `tx3_ready` (+2.3 ps by sign-off), the
-levels check (each level's GDS is now written without dates, so two streams
-of one layout are one file), the closing build from one clean commit, the
-trace of `tx*_ready` between the layout's timer and sign-off, the engine's
-views against flat timing, the hand-off views and the integration and test
-notes from this build, and release 1.0. `signoff/pending` holds no row.
+**Release 1.1 candidate** (run R15). `make signoff` ran start to end in a
+clean checkout of commit 85c9734 with an empty `build/`. The pipe gives
+SIGNOFF PASS. The engine's first whole run failed one check, `rebuilt`,
+because the committed hand-off views were still R14's; commit 1b58a65 adds
+the views of this build, and the engine's whole run on the same build at
+that commit gives SIGNOFF PASS (30 passed, `rebuilt` 28 of 28; setup +2.5 ps, hold +6.5 ps). Every own check of `make signoff` passes on the same build: flat timing through both levels in every mode with sign-off's extraction (setup +3.0 ps at SS, hold +3.5 ps at FF), the clock hierarchy, the SLVT share, utilization, the GDS without dates, the flow's extraction equal to sign-off's, the MBIST drop runs, the summed drop (2.00% at the workload, 2.00% in MBIST, against 2.4%) and the gate-level scan, reset, MBIST and TAP runs. `make release` has not
+run on 1.1 yet. The release note is
+[doc/release_1.1.rst](doc/release_1.1.rst) and the run record
+[runs/r15_release_1_1.rst](runs/r15_release_1_1.rst); release 1.0's are
+[doc/release_1.0.rst](doc/release_1.0.rst) and
+[runs/r14_closing.rst](runs/r14_closing.rst). Both levels are routed to GDS
+at full size with one lane per pipe (the sizing decision is in run record
+R01), and the RTL is the freeze of commit 23adfad (run R13).
+
+Closed in R15: both levels' parasitics in the flow are OpenROAD's extraction
+of the DEF, equal line for line to sign-off's, and the own checks read
+sign-off's; the top's registers are balanced to the pipes' mean flop
+arrival, so that the port budgets take nearly the same origin with the
+pipes' views and flat; every `tx*_ready` pin holds at least +2.46 ps of setup
+and +3.48 ps of hold at SS and FF by sign-off's timer and flat, in every
+mode; spare-cell groups at both levels, held by the placement check in CI;
+the integration constraints carry the derate of the engine's views, and
+`make handoff` gives the pipe's routed netlist and extraction.
 
 Known limits, each with its figure in the release note:
 
-- `tx*_ready` has a window of 0.9 ps to 342.3 ps after the reference clock
-  arrival: flat timing with sign-off's extraction of both levels misses
-  hold at FF by 0.89 ps on `tx1_ready` (mbist) and 0.03 ps on `tx0_ready`,
-  where the project's flat check, on the flow's extraction, reads +1.4 ps
-  (integration note, section 4.2). Sign-off, which times the engine by the
-  pipe's views, passes them by 3.4 ps.
+- Release 1.1 has not been judged under sign-off's release bars.
+- The pipes' views and flat timing still differ by up to 1.4 ps of setup
+  and 3.6 ps of hold on `tx*_ready`, by 5.2 ps on `rx*_data` in mbist, and
+  by 14 to 66 ps on the two output classes, where the timers count an output
+  budget's reference differently (run record R15, sections 3 and 8).
 - The engine's timing views agree with flat timing within 10 ps on every
-  port class but the scan ports (18.7 ps, latch-launched `scan_out`), and
-  only when the chip derates their cell arcs as its own (integration note,
-  section 4.3).
+  port class but the scan ports (18.7 ps in R14, latch-launched
+  `scan_out`); views against flat has not run on R15's build.
 - The stuck-at coverage of the pipe and of the engine is not known (test
   note, section 5.4).
 - Mutants survive on arguments: pipe 24, engine 1, 11, 21, 29 and 98
   (run records R12 and R13).
 - 3.0 Tb/s an engine with one lane a pipe; the one-beat stream is not
   analysed for power or drop.
+- The integration and test notes carry R14's figures outside the
+  `tx*_ready` window and the views' derate (integration note, sections 4.2
+  and 4.4).
 
 Table 1 gives each target of the requirements against the latest measured
 figure and the run or check that produced it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 678 ps at SS, every mode | pipe +13.8 ps, engine +2.3 ps by sign-off; flat +7.1 ps | R14 |
-| Engine size | about 315,000 placed cells | 383,122 cells in the engine (4 pipes and the top) as routed | R14 |
-| Cells per level | about 110,000 synthesized at most | pipe 64,789, top 23,732 | R14 |
-| Transmit rate at peak load | at least 99% of beats per cycle | 99.22% | bench `workload`, R14 |
-| Lane latency | at most 15 cycles | 14 | bench `workload`, R14 |
-| MBIST length | under 25,000 cycles | 21,582 (upper bound, TAP polling), RTL and routed netlists | bench `mbist`, R14 gate-level run |
-| Partition utilization | 63%, aspect about 1.2:1 | 63.0% routed; aspect 1.23 | R14 |
-| SLVT share | at most 32% of cells | 8.6% of the engine (pipe 7.9%, top 12.1%) | R14 |
-| Insertion delay, skew | 650 ps, 120 ps through the hierarchy | 577.5 ps, 43.3 ps at SS; 395.7 ps, 31.7 ps at FF | R14 |
-| Static IR drop | 3% at 1.25 times peak, 2.4% summed at the workload | pipe 0.20% (0.20% in MBIST); engine 1.79% (1.78% in MBIST); sum 1.99% (1.98% in MBIST) | R14 |
-| Hold | met at SS and FF | pipe +4.9 ps, engine +3.4 ps by sign-off; flat +1.4 ps at FF (flow's extraction; -0.9 ps on `tx1_ready` with sign-off's) | R14 |
-| Scan | 16 chains a pipe, 8 at the top, within 2% | pipe 1,108 to 1,109 flops, top 1,211 to 1,212 | R14 gate-level run |
-| Mutants | 26 of 30, and 14 of 20 in control | engine 26 and 19; pipe 29 and 20 | R14 |
+| Clock | 678 ps at SS, every mode | pipe +8.9 ps, engine +2.5 ps by sign-off; flat +3.0 ps with sign-off's extraction | R15 |
+| Engine size | about 315,000 placed cells | 391,351 cells in the engine (4 pipes and the top) as routed, 1,936 of them spare cells | R15 |
+| Cells per level | about 110,000 synthesized at most | pipe 64,789, top 23,732 | R13; synthesis unchanged since |
+| Transmit rate at peak load | at least 99% of beats per cycle | 99.22% | bench `workload`, R15 |
+| Lane latency | at most 15 cycles | 14 | bench `workload`, R15 |
+| MBIST length | under 25,000 cycles | 21,582 (upper bound, TAP polling), RTL and routed netlists | bench `mbist`, R15 gate-level run |
+| Partition utilization | 63%, aspect about 1.2:1 | 63.6% routed; aspect 1.23 | R15 |
+| SLVT share | at most 32% of cells | 9.4% of the engine (pipe 9.1%, top 11.1%) | R15 |
+| Insertion delay, skew | 650 ps, 120 ps through the hierarchy | 586.1 ps, 33.0 ps at SS; 403.6 ps, 37.6 ps at FF | R15 |
+| Static IR drop | 3% at 1.25 times peak, 2.4% summed at the workload | pipe 0.21% (0.21% in MBIST); engine 1.80% (1.79% in MBIST); sum 2.00% (2.00% in MBIST) | R15 |
+| Hold | met at SS and FF | pipe +3.5 ps, engine +6.5 ps by sign-off; flat +3.5 ps at FF with sign-off's extraction; `tx*_ready` at least +3.48 ps in every reading | R15 |
+| Scan | 16 chains a pipe, 8 at the top, within 2% | pipe 1,108 to 1,109 flops, top 1,211 to 1,212 | R15 gate-level run |
+| Mutants | 26 of 30, and 14 of 20 in control | engine 26 and 19; pipe 29 and 20 | R15 |
 
 ## Building and testing
 
