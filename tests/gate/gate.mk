@@ -38,7 +38,7 @@ GATE_FILES           = $(GATE_WORK)/cells.v tb/models/mup_fault_pkg.sv $(GATE_MA
 GATE_TIMER           = $(if $(wildcard /usr/bin/time),/usr/bin/time -f '%e s %M KB' -o $(1),)
 
 .PHONY: gate gate-prepare gate-scan gate-reset gate-mbist gate-tap gate-negative \
-        gate-scan-bad gate-reset-bad gate-mbist-bad gate-tap-bad gate-cts-netlists
+        gate-scan-bad gate-reset-bad gate-mbist-bad gate-tap-bad gate-spares-kept gate-cts-netlists
 
 gate: gate-scan gate-reset gate-mbist gate-tap
 
@@ -149,7 +149,7 @@ GATE_NEGATIVE = $(MAKE) --no-print-directory -f tests/gate/gate.mk $(1) $(3) > $
 	  echo "$@: the check failed, as it must"; \
 	else echo "$@: FAIL, the check did not fail on a broken input"; exit 1; fi
 
-gate-negative: gate-scan-bad gate-reset-bad gate-mbist-bad gate-tap-bad
+gate-negative: gate-scan-bad gate-reset-bad gate-mbist-bad gate-tap-bad gate-spares-kept
 
 # Scan inputs of pipe chain 3 at flop 100 and chain 4 at flop 500 exchanged
 GATE_SWAP := --swap-scan 3:100,4:500
@@ -172,3 +172,21 @@ gate-mbist-bad:
 gate-tap-bad:
 	@mkdir -p $(GATE_DIR)
 	@$(call GATE_NEGATIVE,gate-tap,tap,GATE_VARIANT=stuck_tdo GATE_FAULT="--stuck-net mup_engine/tdo=0")
+
+# A spare group with one cell in use must stay in the simulation copies:
+# spare_g5_inv0 of the pipe moved onto scan_en
+GATE_SPARES_DIR := $(GATE_DIR)/used_spare
+gate-spares-kept:
+	@mkdir -p $(GATE_SPARES_DIR)
+	@grep -q 'spare_g5_inv0 (.A(spare_g5_tie_low));' $(GATE_PIPE_NETLIST) \
+	  || { echo "$@: FAIL, spare_g5_inv0 not found idle in $(GATE_PIPE_NETLIST)"; exit 1; }
+	@sed 's/spare_g5_inv0 (.A(spare_g5_tie_low));/spare_g5_inv0 (.A(scan_en));/' $(GATE_PIPE_NETLIST) \
+	  > $(GATE_SPARES_DIR)/mup_pipe_used.v
+	@python3 tests/gate/prepare_netlists.py --pipe $(GATE_SPARES_DIR)/mup_pipe_used.v --engine $(GATE_ENGINE_NETLIST) \
+	    --cells $(GATE_CELL_MODELS) --models $(GATE_MACRO_MODELS) --out $(GATE_SPARES_DIR) \
+	    > $(GATE_SPARES_DIR)/prepare.log 2>&1 || { cat $(GATE_SPARES_DIR)/prepare.log; exit 1; }
+	@grep '^prepare: mup_pipe' $(GATE_SPARES_DIR)/prepare.log
+	@grep -q '^prepare: mup_pipe, .* 1 kept (5)$$' $(GATE_SPARES_DIR)/prepare.log \
+	  && grep -q 'spare_g5_inv0 (.A(scan_en));' $(GATE_SPARES_DIR)/mup_pipe.v \
+	  && echo "$@: the group in use was kept, as it must" \
+	  || { echo "$@: FAIL, a spare group in use was left out"; exit 1; }

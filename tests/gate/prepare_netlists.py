@@ -98,6 +98,52 @@ def stick_pin(text, module_name, instance, pin, bit, value):
     return text[:start] + body + text[end:]
 
 
+# -----------------------------------------------------------------------------
+# Spare groups
+# -----------------------------------------------------------------------------
+
+# An idle spare group is left out of the copies: each of its cells has every
+# pin on the group's tie net, so it cannot reach any other net. The simulator
+# spends about 100 times as long on the tied flops without timing checks
+# (4,692 shift cycles took 390 s, against 5 s without the groups). A group
+# with any cell on another net, as after a metal-only change, stays whole.
+SPARE_INSTANCE = re.compile(r"^[ \t]*[A-Za-z_]\w*[ \t]+(spare_g(\d+)_\w+)[ \t]*\((.*?)\);[ \t]*\n", re.M | re.S)
+
+
+def drop_idle_spares(text, level):
+    members = {}
+    for match in SPARE_INSTANCE.finditer(text):
+        members.setdefault(match.group(2), []).append(match)
+    dropped_groups = 0
+    dropped_cells = 0
+    kept = []
+    spans = []
+    for group, matches in sorted(members.items(), key=lambda item: int(item[0])):
+        tie_net = "spare_g%s_tie_low" % group
+        pin_count = 0
+        idle = True
+        for match in matches:
+            connections = re.findall(r"\.(\w+)\(\s*(.*?)\s*\)", match.group(3), re.S)
+            if not connections or any(net != tie_net for _, net in connections):
+                idle = False
+            pin_count += len(connections)
+        references = len(re.findall(r"(?<![\w\\])" + tie_net + r"\b", text))
+        # Each pin, and the one wire declaration
+        if idle and references == pin_count + 1:
+            spans.extend(match.span() for match in matches)
+            dropped_groups += 1
+            dropped_cells += len(matches)
+        else:
+            kept.append(group)
+    for start, end in sorted(spans, reverse=True):
+        text = text[:start] + text[end:]
+    text = re.sub(r"^[ \t]*wire[ \t]+spare_g(\d+)_tie_low;[ \t]*\n",
+                  lambda match: "" if match.group(1) not in kept else match.group(0), text, flags=re.M)
+    print("prepare: %s, %d idle spare groups (%d cells) left out, %d kept%s"
+          % (level, dropped_groups, dropped_cells, len(kept), (" (" + " ".join(kept) + ")") if kept else ""))
+    return text
+
+
 # Files are rewritten only when they change, so that a compiled model is not
 # rebuilt for nothing
 def write_if_changed(path, text):
@@ -123,6 +169,7 @@ def main():
     parser.add_argument("--swap-scan", metavar="CHAIN:POS,CHAIN:POS",
                         help="pipe flops whose scan inputs are exchanged")
     parser.add_argument("--stuck-pin", metavar="MODULE/INSTANCE/PIN[BIT]=VALUE")
+    parser.add_argument("--keep-spares", action="store_true", help="idle spare groups simulated too")
     parser.add_argument("--stuck-net", metavar="MODULE/NET=VALUE", help="the driver of a net stuck")
     options = parser.parse_args()
 
@@ -133,6 +180,8 @@ def main():
     for level, path in (("mup_pipe", options.pipe), ("mup_engine", options.engine)):
         with open(path) as handle:
             texts[level] = PHYSICAL_ONLY.sub("", handle.read())
+        if not options.keep_spares:
+            texts[level] = drop_idle_spares(texts[level], level)
 
     outputs = gate_netlist.read_model_outputs(cell_paths + options.models)
     outputs = gate_netlist.with_threshold_copies(outputs)
