@@ -8,7 +8,7 @@ import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy a SPEF file without the first net that has a load")
+    parser = argparse.ArgumentParser(description="Copy a SPEF file without the first cell-driven net that has a load")
     parser.add_argument("spef")
     parser.add_argument("out")
     args = parser.parse_args()
@@ -16,18 +16,22 @@ def main():
     with open(args.spef) as handle:
         lines = handle.readlines()
 
-    # A net is cut when its connection section names an input pin besides
-    # its driver
+    # A net is cut when a cell output drives it and it has a cell input as a
+    # load. A net driven from a port is annotated from the level above in
+    # flat timing, so cutting it would show nothing.
     start = None
     cut = None
     for number, line in enumerate(lines):
         if line.startswith("*D_NET"):
             start = number
             loads = 0
+            drivers = 0
         elif start is not None and line.startswith("*I ") and " I " in line:
             loads += 1
+        elif start is not None and line.startswith("*I ") and " O " in line:
+            drivers += 1
         elif start is not None and line.startswith("*END"):
-            if loads:
+            if loads and drivers:
                 cut = (start, number)
                 break
             start = None
