@@ -61,9 +61,16 @@ All on the one build of run R15:
   layout inputs, whose DEFs equal R15's byte for byte (run record R15,
   sections 4 and 8).
 
-Not run on this build: ``make release``, ``make views-vs-flat``, CI from a
-fresh clone of the release commit, and the negative cases of the level
-checks.
+- ``make views-vs-flat`` and its negative case on this build: every class
+  within 10 ps but the scan ports (19.0 ps at SS). ``make
+  level-checks-negative``: each of the ten level checks fails on its broken
+  input, after the flat check's case was made to cut a net with a cell
+  driver (commit d6c3bec), since with OpenROAD's extraction the first
+  loaded net of the pipe is a port net, which flat timing annotates from the
+  engine's side.
+
+Not run on this build: ``make release`` and CI from a fresh clone of the
+release commit.
 
 4 Known limits
 ==============
@@ -76,10 +83,10 @@ checks.
   classes by 14 to 66 ps, where the timers place an output budget's
   reference differently. Every reading passes every class.
 - **Timing views.** Their clock-to-output arcs carry no derate, which the
-  integration constraints apply; scan wiring is timed flat (integration
-  note, sections 4.3 and 4.4). The view-against-flat comparison of R14 (all
-  classes within 10 ps but the scan ports, 18.7 ps) has not been repeated on
-  this build.
+  integration constraints apply. With them the views agree with flat
+  timing within 7.9 ps on every port class but the scan ports, which differ
+  by 19.0 ps at SS, so scan wiring is timed flat (integration note, sections
+  4.3 and 4.4; run record R15, section 10).
 - **Stuck-at coverage** of the pipe and of the engine is not known
   (Tumen-MUP Engine Test Note, section 5.4).
 - **Surviving mutants** stand on arguments: pipe 24, engine 1, 11, 21, 29 and

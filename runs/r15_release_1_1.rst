@@ -376,6 +376,43 @@ Its integration check passed in every mode with the derate of the engine's
 instance in the integration constraints. The committed views under
 ``handoff/`` are those of this build (commit 1b58a65).
 
+``make views-vs-flat`` times the engine's ports twice on this build with the
+integration constraints alone, once on the hand-off views and once flat
+through both routed netlists with their extraction. Table 8 gives the
+largest difference at one port of each class. Every class but the scan
+ports agrees within the 10 ps tolerance at both corners, with no setting of
+the chip's own.
+
+.. table:: Table 8. Engine views against flat timing, largest difference at one port (ps), run R15
+
+   ===========  ==========  =========  ==========  =========  ======
+   Class        Setup SS    Hold SS    Setup FF    Hold FF    R14
+   ===========  ==========  =========  ==========  =========  ======
+   lane in      4.7         4.3        4.1         3.6        8.0
+   lane out     4.4         2.3        3.6         2.0        4.4
+   tx_ready     1.1         1.6        1.1         1.4        1.5
+   rx_ready     3.5         1.3        2.9         1.5        3.5
+   TAP          5.4         3.6        4.8         3.4        7.7
+   reset        7.9         none       7.2         none       2.1
+   scan         19.0        15.0       17.7        14.4       18.7
+   ===========  ==========  =========  ==========  =========  ======
+
+::
+
+  FAIL  SS scan setup: 48 ports, max difference 19.0 ps at scan_out[17], 0 one-sided (tolerance 10.0 ps)
+  FAIL  SS scan hold: 24 ports, max difference 15.0 ps at scan_out[17], 0 one-sided (tolerance 10.0 ps)
+  CHECK FAIL (4)
+
+The scan class misses as in R14. Every ``scan_out`` leaves a lockup latch
+that opens while the clock is low, and the view times these outputs later
+than flat timing at both bounds; the integration constraints bound the scan
+ports by one shift period in the views' functional mode, so the chip is told
+to time its scan wiring flat (integration note, section 4.3). The
+reset input has no hold relation. ``make views-vs-flat-negative`` fails as
+it must, on ``tx*_ready`` setup moved by 25 ps and on the SS view timed
+without the integration constraints' derate (26.1 to 34.2 ps off on
+``tx_ready``, ``lane out`` and ``rx_ready``).
+
 11 Release
 ==========
 
@@ -387,15 +424,13 @@ take about 90 minutes after it. Release 1.1 is therefore a candidate.
 ==================
 
 - ``make release`` has not run on release 1.1 (section 11).
-- ``make views-vs-flat`` has not run on this build; R14's figure on the scan
-  ports, 18.7 ps against 10 ps, stands in ``signoff/pending``.
+- ``make views-vs-flat`` fails on the scan ports, 19.0 ps at SS against
+  10 ps (section 10), as in R14; the row stands in ``signoff/pending``.
 - The views and flat timing differ by up to 1.4 ps of setup and 3.6 ps of
   hold on ``tx*_ready``, not the 1 ps aimed for, and by 14 to 66 ps on the
   output classes (sections 3 and 8).
 - CI has not run from a fresh clone of this record's commit; its time is the
   landing's.
-- The negative cases of the level checks (``make level-checks-negative``),
-  with the new extraction case, have not run on this build.
 - The integration and test notes carry R14's figures outside the
   ``tx*_ready`` window and the views' derate.
 - Stuck-at coverage is not known; mutants survive on arguments (pipe 24;

@@ -67,8 +67,9 @@ Known limits, each with its figure in the release note:
   by 14 to 66 ps on the two output classes, where the timers count an output
   budget's reference differently (run record R15, sections 3 and 8).
 - The engine's timing views agree with flat timing within 10 ps on every
-  port class but the scan ports (18.7 ps in R14, latch-launched
-  `scan_out`); views against flat has not run on R15's build.
+  port class but the scan ports (19.0 ps at SS, latch-launched `scan_out`),
+  with the integration constraints' derate and no setting of the chip's
+  own (run record R15, section 10).
 - The stuck-at coverage of the pipe and of the engine is not known (test
   note, section 5.4).
 - Mutants survive on arguments: pipe 24, engine 1, 11, 21, 29 and 98
