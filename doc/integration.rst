@@ -9,27 +9,34 @@ This note is for the chip team that places ``mup_engine`` twice on the router
 die. It gives the engine's outline, pins, clock entry, port budgets, the
 ``tx*_ready`` window, its timing views against flat timing, reset sequence,
 throughput, power and supply grid as built, and the limits that the chip must
-plan around. Every figure names the run it came from. The budgets' origin
-(section 4.1), the ``tx*_ready`` window (section 4.2) and the hand-off list
-are those of run R15, the build of release 1.1, laid out at commit 85c9734
-and judged whole by sign-off at commit 1b58a65 (run record R15), which adds
-spare cells and changes the layout's extraction and clock balance. The other
-figures are those of run R14, the build of release 1.0, and are not yet
-read again on R15's build. Ports, packets and registers are defined in
+plan around. Every figure names the run it came from. The figures are those
+of run R15, the build of release 1.1, laid out at commit 85c9734 and judged
+whole by sign-off at commit 1b58a65 (run record R15), which adds spare cells
+and changes the layout's extraction and clock balance. A figure from an
+earlier run names that run. Ports, packets and registers are defined in
 Tumen-MUP Engine Interface, and the structure behind them in Tumen-MUP Engine
 Specification.
 
-The routed engine (``handoff/mup_engine.lef``, and ``build/mup_engine/final.def``
-that sign-off read) has a die area of 945.864 x 172.8 um (163,445 um2) and a
-core of 943.704 x 170.64 um, 1.08 um inside each edge, against the engine's
-locked sign-off limit of 165,000 um2. From west to east it holds a margin,
-``u_pipe0``, ``u_pipe1``, the top slot with the three shadow macros,
-``u_pipe2`` and ``u_pipe3``, each pipe 184.086 x 150.12 um with its
-south-west corner 11.328 um above the engine's south edge, at x 10.368,
+The routed engine of run R15 (``handoff/mup_engine.lef``, and
+``build/mup_engine/final.def`` that sign-off read) has a die area of 945.864 x
+172.8 um (163,445 um2) and a core of 943.704 x 170.64 um, 1.08 um inside each
+edge, against the engine's locked sign-off limit of 165,000 um2. From west to
+east it holds a margin, ``u_pipe0``, ``u_pipe1``, the top slot with the three
+shadow macros, ``u_pipe2`` and ``u_pipe3``, each pipe 184.086 x 150.12 um with
+its south-west corner 11.328 um above the engine's south edge, at x 10.368,
 203.904, 558.144 and 751.680 um. ``u_pipe2`` and ``u_pipe3`` are mirrored
 (FN), so their lane pins run in the opposite order to those of ``u_pipe0`` and
-``u_pipe1``. Signals route on layers up to M7, and M8 and M9 carry power
-only, so the chip may route no signal over the engine on M8 or M9.
+``u_pipe1``. Signals route on layers up to M7, and M8 and M9 carry power only,
+so the chip may route no signal over the engine on M8 or M9.
+
+Both levels carry spare-cell groups for metal-only changes (Tumen-MUP Engine
+Specification, section 8.5): 12 groups in each pipe (264 cells) and 40 at
+the top (880 cells), 1,936 cells in the engine (run R15). A group holds 21
+cells and a ``TIELOx1`` tie cell, and every output is open. Its two
+``DFFHQNx1`` flops have clock and data on the group's tie net and are
+outside the scan chains. A metal-only change may rewire M1 to M6 in a pipe
+and M1 to M7 at the top, and leaves the placement and the power grid
+unchanged.
 
 The hand-off views are listed, with their sizes and SHA-256 checksums, in
 ``handoff/manifest.txt``. Beside the engine's own views they hold the pipe's
@@ -50,9 +57,11 @@ corner (``handoff/mup_engine_pins.csv``). Lane groups include their ``ready``
 pin, which stands at the west end of the span for lanes 0 and 1 and at the
 east end for the mirrored lanes 2 and 3. Each transmit pin stands at the same
 x as the receive pin of the same name (``tx0_data[0]`` above ``rx0_data[0]``,
-and so on).
+and so on). The pin table of run R15 equals that of run R14 line for line,
+and the abstract's pins and straps are unchanged, so the map is that of
+release 1.0.
 
-.. table:: Table 1. Pin map of the routed engine (run R14)
+.. table:: Table 1. Pin map of the routed engine (run R15)
 
    ==============================================  ========  =====  ==========  ==============================
    Group                                           Edge      Layer  Count       Span along the edge (um)
@@ -106,23 +115,25 @@ pipe's clock pin, and the top's own tree hangs on the port's net beside it
 func, capture and mbist modes and 10 ns in scan shift.
 
 Table 2 gives the project's clock check (``make clock-hierarchy``) on the
-routed netlists and extracted parasitics of run R14, one corner a session.
-Latency is midway between early and late arrival of the rising edge, counted
-from the ``core_clk`` pin, over 80,685 sinks (23 of them macro clock pins).
+routed netlists of run R15 with sign-off's extraction of both levels, one
+corner a session. Latency is midway between early and late arrival of the
+rising edge, counted from the ``core_clk`` pin, over 80,685 sinks (23 of
+them macro clock pins). The spare flops, whose clock is tied low, are not
+sinks.
 
-.. table:: Table 2. core_clk insertion and skew through the hierarchy, run R14
+.. table:: Table 2. core_clk insertion and skew through the hierarchy, run R15
 
    =========================================  ==============  ==============
    Figure                                     SS              FF
    =========================================  ==============  ==============
-   Minimum insertion delay                    534.2 ps        363.9 ps
-   Maximum insertion delay                    577.5 ps        395.7 ps
-   Skew through the hierarchy                 43.3 ps         31.7 ps
-   Earliest early, latest late (derated)      497.4, 617.4    338.3, 423.1
-   Pipe clock pins                            371.5 to 376.3  249.8 to 253.1
-   Pipe pin to its latest sink                201.2 ps        137.6 ps
-   Mean of the top's registers                558.8 ps        376.1 ps
-   Mean of the pipes' flops                   560.4 ps        373.1 ps
+   Minimum insertion delay                    553.1 ps        366.0 ps
+   Maximum insertion delay                    586.1 ps        403.6 ps
+   Skew through the hierarchy                 33.0 ps         37.6 ps
+   Earliest early, latest late (derated)      514.0, 625.9    341.4, 429.8
+   Pipe clock pins                            369.0 to 374.4  249.6 to 253.5
+   Pipe pin to its latest sink                211.8 ps        143.2 ps
+   Mean of the top's registers                568.3 ps        384.9 ps
+   Mean of the pipes' flops                   567.8 ps        381.6 ps
    =========================================  ==============  ==============
 
 Both corners are within the limits of 650 ps insertion and 120 ps skew
@@ -290,40 +301,41 @@ clock edge at the engine's ``core_clk`` or ``tck`` pin. Table 5 gives the
 worst slack of each port class and the largest difference of any one port
 between the two readings.
 
-.. table:: Table 5. Engine views against flat timing, worst slack of each class and largest difference at one port (ps), build of run R14 read by the views under the integration constraints
+.. table:: Table 5. Engine views against flat timing, worst slack of each class and largest difference at one port (ps), build of run R15 read by the views under the integration constraints
 
    ================  ======  ========  ========  ========  ========  ========  ========
    Class             Check   SS view   SS flat   SS diff   FF view   FF flat   FF diff
    ================  ======  ========  ========  ========  ========  ========  ========
-   lane inputs       setup   855.9     855.1     7.9       834.3     833.5     6.3
-   lane inputs       hold    -449.8    -448.2    8.0       -331.3    -330.0    5.8
-   lane outputs      setup   -128.3    -125.0    4.4       160.1     163.5     3.4
-   lane outputs      hold    632.9     631.2     2.2       402.0     400.5     2.0
-   ``tx*_ready``     setup   923.7     922.7     1.1       867.5     866.5     1.0
-   ``tx*_ready``     hold    -474.6    -473.1    1.5       -335.1    -333.7    1.4
-   ``rx*_ready``     setup   -119.7    -116.2    3.5       168.0     170.7     2.8
-   ``rx*_ready``     hold    649.3     648.2     1.2       414.6     413.2     1.4
-   scan ports        setup   -978.2    -965.1    18.7      -512.6    -500.3    17.3
-   scan ports        hold    1164.7    1149.6    15.1      833.1     818.6     14.5
-   TAP ports         setup   8887.0    8892.1    7.7       9389.4    9393.3    7.2
-   TAP ports         hold    346.1     339.8     6.3       114.6     108.2     6.4
-   ``core_rst_n``    setup   996.0     998.0     2.1       916.9     918.4     1.5
+   lane inputs       setup   867.6     866.5     4.7       840.9     841.0     4.1
+   lane inputs       hold    -437.1    -435.6    4.3       -333.1    -331.8    3.6
+   lane outputs      setup   -133.1    -129.2    4.4       141.7     145.1     3.6
+   lane outputs      hold    627.2     625.9     2.3       408.4     407.0     2.0
+   ``tx*_ready``     setup   929.4     928.3     1.1       873.9     873.1     1.1
+   ``tx*_ready``     hold    -479.4    -477.8    1.6       -341.7    -340.3    1.4
+   ``rx*_ready``     setup   -126.8    -123.4    3.5       155.0     157.9     2.9
+   ``rx*_ready``     hold    648.8     647.6     1.3       422.2     420.8     1.5
+   scan ports        setup   -1014.7   -1005.8   19.0      -561.6    -554.5    17.7
+   scan ports        hold    1256.8    1243.9    15.0      887.0     874.4     14.4
+   TAP ports         setup   8704.4    8704.5    5.4       9394.9    9395.0    4.8
+   TAP ports         hold    422.6     422.4     3.6       163.8     163.5     3.4
+   ``core_rst_n``    setup   739.5     731.6     7.9       807.1     799.9     7.2
    ``core_rst_n``    hold    none      none      -         none      none      -
    ================  ======  ========  ========  ========  ========  ========  ========
 
 Slack here counts from an ideal clock edge at the engine's pin with no
 outside delay, so it is the engine's own share, not a budget's margin. An
 input's setup slack is how late after that edge the chip may deliver it, and
-a negative hold slack, such as -449.8 ps on the lane inputs at SS, is how
+a negative hold slack, such as -437.1 ps on the lane inputs at SS, is how
 long after the edge the input must stay: the clock's insertion into the
 engine, which the reference arrival of section 4.1 stands for. ``none``
 marks a port without a hold relation.
 
-Every class but the scan ports agrees within 10 ps at both corners.
-``scan_out`` leaves the lockup latch at the end of each chain, which opens
-while ``core_clk`` is low. The views time these outputs 5 to 19 ps later
-than flat timing at SS, at both bounds: pessimistic for setup and up to
-15 ps optimistic for hold. In the functional mode of the views, the
+Every class but the scan ports agrees within 10 ps at both corners, and
+within 7.9 ps at most (``core_rst_n`` setup at SS). ``scan_out`` leaves the
+lockup latch at the end of each chain, which opens while ``core_clk`` is
+low. The views time these outputs up to 19.0 ps later than flat timing at SS
+(``scan_out[17]``), at both bounds: pessimistic for setup and up to 15.0 ps
+optimistic for hold, as in run R14 (18.7 ps). In the functional mode of the views, the
 integration constraints bound the scan ports by one shift period and give
 them no hold relation, so neither reading binds there. In shift the views
 do not apply, since they hold the functional mode only. The chip should
@@ -364,9 +376,12 @@ OpenROAD and OpenSTA apply none, which is why the constraints test for the
 view.
 
 Without the derate, every output of the views reads better than flat timing,
-for setup and for hold alike, by 34 to 37 ps at SS and 21 to 25 ps at FF on
-the lane outputs and ``rx*_ready``, and by up to 71 ps on ``scan_out`` and
-51 ps on ``tdo``, whose paths are longer. With it, the views give Table 5.
+for setup and for hold alike. On R15's SS view (``make views-vs-flat-negative``)
+the lane outputs differ by 34.2 ps (setup) and 37.6 ps (hold), ``rx*_ready``
+by 34.0 and 36.4 ps, ``tdo`` by 42.5 and 49.2 ps, and ``scan_out`` by up to
+70.8 ps, whose paths are longer. R14's FF view read 21 to 25 ps on the lane
+outputs and ``rx*_ready``; no FF view without the derate was timed on R15.
+With the derate, the views give Table 5.
 
 5 Reset and initialization
 ==========================
@@ -378,7 +393,7 @@ power-up (or walk the TAP to Test-Logic-Reset with five ``tck`` cycles of
 ``tms`` at 1). Until then ``scan_mode`` and ``mbist_mode`` are not known to be
 0, and a ``mbist_mode`` at 1 keeps the lanes closed. Table 6 gives the
 sequence, from Tumen-MUP Engine Specification, sections 5.4 and 6.2, and
-Tumen-MUP Engine Interface, section 8, with the figures of run R14.
+Tumen-MUP Engine Interface, section 8, with the figures of run R15.
 
 .. list-table:: Table 6. Reset sequence
    :header-rows: 1
@@ -413,14 +428,15 @@ Tumen-MUP Engine Interface, section 8, with the figures of run R14.
      - 2,077 cycles after ``core_rst_n`` rises; bound 2,500
 
 The 2,077 cycles are the bench's figure in its ``resets``, ``workload``,
-``mbist`` and ``tap`` runs in the engine's sign-off of run R14, and the
-gate-level reset run on the routed netlists of R14 gave the same
+``mbist`` and ``tap`` runs in the engine's sign-off of run R15, and the
+gate-level reset run on the routed netlists of R15 gave the same
 (``reset_lanes_open_cycles``). The ``resets`` run measured it again after a
 core reset in traffic. After MBIST the lanes reopen 2,042 cycles after the
-update that clears ``mbist_mode`` (bench ``mbist``, run R14). The tables then hold no session and no path row, and both
-source addresses are 0, so the chip's control plane must reload them. A core
-reset leaves the TAP untouched, and a TAP reset leaves traffic untouched
-unless ``mbist_mode`` was 1. The chip must not tie ``trst_n`` to its core
+update that clears ``mbist_mode`` (bench ``mbist``, run R15). The tables then
+hold no session and no path row, and both source addresses are 0, so the
+chip's control plane must reload them. A core reset leaves the TAP
+untouched, and a TAP reset leaves traffic untouched unless ``mbist_mode``
+was 1. The chip must not tie ``trst_n`` to its core
 reset.
 
 6 Lanes and configuration
@@ -450,7 +466,7 @@ and ``rx*_side[63:56]`` is ignored. Configuration packets enter on any lane
 and their acknowledgment packets (status 0x20 in the sideband) leave on the
 same lane. Ingress must steer every session to the lane of the pipe that
 holds it, named in byte 1 of its session add command. The bench measured a
-lane latency of at most 14 cycles at peak load (bench ``workload``, run R14).
+lane latency of at most 14 cycles at peak load (bench ``workload``, run R15).
 
 7 Throughput
 ============
@@ -469,7 +485,7 @@ them. The 3.0 Tb/s counts output beats. A packet that gains a beat in
 translation owns the extra output slot, so at 64-byte uplink packets a lane
 accepts one packet every two cycles while it sends a beat every cycle. At that
 load the bench measured 99.22% of transmit beats per cycle (bench
-``workload``, run R14).
+``workload``, run R15).
 
 8 Power and supply
 ==================
@@ -480,26 +496,28 @@ load the bench measured 99.22% of transmit beats per cycle (bench
 Table 8 gives sign-off's power at the TT corner, at the workload (64-byte
 packets on all four lanes, each one translated, a table change every 32
 cycles) and in all-macro MBIST. The figure key is ``power_mw`` in each report
-of run R14, with ``macro_power_mw`` beside it.
+of run R15, with ``macro_power_mw`` beside it. The engine's workload figure
+is that of its whole run at commit 1b58a65, and its first run on the same
+build gave the same.
 
-.. table:: Table 8. Power at TT, run R14
+.. table:: Table 8. Power at TT, run R15
 
-   ==============  ========  ========  ====================================================
-   Level           Workload  MBIST     Reports
-   ==============  ========  ========  ====================================================
-   ``mup_engine``  347.8 mW  344.9 mW  ``signoff/mup_engine``, ``signoff/mbist_mup_engine``
-   ``mup_pipe``    80.4 mW   61.6 mW   ``signoff/mup_pipe``, ``signoff/mbist_mup_pipe``
-   ==============  ========  ========  ====================================================
+   ==============  =========  =========  ===========================================================
+   Level           Workload   MBIST      Reports
+   ==============  =========  =========  ===========================================================
+   ``mup_engine``  349.4 mW   346.2 mW   ``signoff/mup_engine_rerun``, ``signoff/mbist_mup_engine``
+   ``mup_pipe``    80.83 mW   61.74 mW   ``signoff/mup_pipe``, ``signoff/mbist_mup_pipe``
+   ==============  =========  =========  ===========================================================
 
-The engine's figures count each pipe as a macro at the 80.4 mW of its own
+The engine's figures count each pipe as a macro at the 80.83 mW of its own
 workload run, in MBIST too, since sign-off gives a hardened block its own
-run's power alone; of the engine's 347.8 mW, 336.9 mW is macro power
-(``macro_power_mw``, the four pipes and the three shadow macros). With each
-pipe at its MBIST power the engine would read about 75 mW less in MBIST; no
-run gives that figure. The activity comes from runs without cell delays, so glitch
-power is left out, and macro power is what Liberty and the SRAM powers of
-Tumen-MUP Engine Specification, section 9, Table 13 state, so the figures are
-estimates.
+run's power alone. Of the engine's 349.4 mW at the workload, 338.6 mW is
+macro power (``macro_power_mw``, the four pipes and the three shadow
+macros). With each pipe at its MBIST power of 61.74 mW the engine would read
+about 76 mW less in MBIST, and no run gives that figure. The activity comes
+from runs without cell delays, so glitch power is left out, and macro power
+is what Liberty and the SRAM powers of Tumen-MUP Engine Specification,
+section 9, Table 13 state, so the figures are estimates.
 
 8.2 Bump grid and supply drop
 -----------------------------
@@ -513,21 +531,21 @@ sign-off's static drop against each level's share of the 2.4% limit at the
 workload (3% at 1.25 times the peak), from the ir check of each report, and
 the summed drop of ``make summed-drop``.
 
-.. table:: Table 9. Static drop, run R14
+.. table:: Table 9. Static drop, run R15
 
    ====================  =====  ===============  ===============  ==========================
    Level                 Limit  Workload,        MBIST,           Worst point
                                 VDD / VSS        VDD / VSS
    ====================  =====  ===============  ===============  ==========================
-   ``mup_engine`` top    2.0%   1.79% / 1.54%    1.78% / 1.53%    ``u_pipe0``, (102.4, 86.2)
-   ``mup_pipe``          0.4%   0.20% / 0.17%    0.20% / 0.18%    inside the pipe
-   Summed, VDD           2.4%   1.988%           1.982%
+   ``mup_engine`` top    2.0%   1.80% / 1.55%    1.79% / 1.54%    ``u_pipe0``, (102.4, 86.2)
+   ``mup_pipe``          0.4%   0.21% / 0.21%    0.19% / 0.21%    inside the pipe
+   Summed                2.4%   2.001%           1.996%
    ====================  =====  ===============  ===============  ==========================
 
-The engine's VDD drop is 12.5 mV at the workload (``ir_drop_mv``), at the
-pipe ``u_pipe0``'s power pins, which the top's grid feeds. Run R13's engine
-figure, 0.76%, left the pipes' current out, because that run's level check
-had not accepted the pipe's run; R14 counts it.
+The engine's VDD drop is 12.6 mV at the workload (``ir_drop_mv``), at the
+pipe ``u_pipe0``'s power pins, which the top's grid feeds, and it counts the
+pipes' current. The summed figure adds each level's worse rail
+(``ir_drop_pct``), which in run R15 is VDD at the top and VSS in the pipe.
 
 The chip's grid must give what the analysis assumed: bumps at 50 um pitch,
 VDD and VSS alternating, in phase with the engine's M9 straps so that each
@@ -541,37 +559,49 @@ analysis run again.
 9 Known limitations
 ===================
 
-Both levels give SIGNOFF PASS on the build of run R14, and every own check
-of the project passes on it. Table 10 gives what the chip must still plan
-around.
+On the build of run R15 the pipe's whole run and the engine's whole run at
+commit 1b58a65 give SIGNOFF PASS, and every own check of ``make signoff``
+passes. Table 10 gives what the chip must still plan around.
 
-.. list-table:: Table 10. Known limitations, run R14
+.. list-table:: Table 10. Known limitations, run R15
    :header-rows: 1
    :widths: 24 52 24
 
    * - Item
      - Figure
      - Effect on the chip
+   * - Release bars
+     - release 1.1 has not been run under sign-off's release bars
+       (``make release``)
+     - release 1.1 is a candidate until both levels pass them
    * - ``tx*_ready`` window
-     - sign-off: setup +2.3 ps at SS (``tx3_ready``), hold +3.4 ps at FF
-       (``tx1_ready``, mbist); flat with sign-off's extraction: hold
-       -0.89 ps at FF (``tx1_ready``, mbist) and -0.03 ps (``tx0_ready``);
-       flat with the flow's extraction: +1.4 ps
-     - earliest arrival 0.9 ps, latest 342.3 ps after the reference arrival
-       (section 4.2)
+     - sign-off: setup +2.46 ps at SS and hold +6.49 ps at FF (both
+       ``tx2_ready``, mbist); flat: setup +2.97 ps at SS and hold +3.48 ps
+       at FF (both ``tx2_ready``, func)
+     - earliest arrival 3.4 ps before, latest 342.4 ps after the reference
+       arrival (section 4.2)
+   * - Pipes' views against flat timing
+     - the engine timed with the pipes' views and flat timing differ by up to
+       1.4 ps of setup and 3.6 ps of hold on ``tx*_ready``, by 5.2 ps on
+       ``rx*_data`` in mbist, and by 14 to 66 ps on the ``rx*_ready`` and
+       ``tx*_data`` output classes, where the timers count an output
+       budget's reference differently (run record R15, sections 3 and 8)
+     - every reading passes every class; section 4.2 takes the smaller
+       margin of the two readings
    * - Timing views
      - clock-to-output arcs without derate, which the view writer cannot
        add, and which the integration constraints give the engine's
-       instance; ``scan_out`` 5 to 19 ps later than flat; functional mode
-       only
+       instance; ``scan_out`` up to 19.0 ps later than flat
+       (``scan_out[17]`` at SS, run R15), every other port class within
+       10 ps; functional mode only
      - read the integration constraints whole; time scan wiring flat with
        the pipe's netlist and extraction (sections 4.3 and 4.4)
    * - Throughput
      - 3.0 Tb/s an engine, half of the two-lane plan
      - section 7
    * - MBIST power
-     - each pipe taken at its workload power, 80.4 mW, in the engine's MBIST
-       figure
+     - each pipe taken at its workload power, 80.83 mW, in the engine's
+       MBIST figure
      - section 8.1
    * - Second power case
      - the one-beat stream (60-byte downlink packets, a lookup every cycle)
@@ -586,13 +616,15 @@ around.
        sign-off
      - the chip's crossing check should cover them
    * - Equivalence
-     - 228 of 34,768 compare points at the engine (shadow macros' write
-       data) rest on 20,000 random cycles, not a proof
+     - 224 of 34,768 compare points at the engine (registers of the
+       sequencer and the shadow's read response) and 322 of 54,703 at the
+       pipe rest on 20,000 random cycles, not a proof
      - none expected; a full proof is open
    * - Stuck-at coverage
      - not known for either level (Tumen-MUP Engine Test Note, section 5.4)
      - the production test program needs its own ATPG run
    * - Surviving mutants
-     - one in the pipe (24) and five in the engine (1, 11, 21, 29, 98), each
-       argued in run records R12 and R13
+     - one in the pipe (24) and five in the engine (1, 11, 21, 29, 98) in
+       the mutation checks of run R15, each argued in run records R12 and
+       R13
      - none

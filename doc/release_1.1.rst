@@ -92,12 +92,12 @@ release commit.
 - **Surviving mutants** stand on arguments: pipe 24, engine 1, 11, 21, 29 and
   98.
 - **Sign-off's own limits**, as its notes state them: the engine's
-  equivalence check rests the shadow macros' write data on random cycles;
+  equivalence check rests 224 of 34,768 compare points (registers of the
+  sequencer and the shadow's read response) and the pipe's 322 of 54,703 on
+  20,000 random cycles;
   DRC ran on a random sample of windows; the crossings ``scan_in`` and
   ``trst_n`` are listed with a reason, not verified; power and drop are
   estimates.
 - **Power cases.** The engine's MBIST figure takes each pipe at its workload
   power; the one-beat stream is not analysed for power or drop.
 - **Throughput.** 3.0 Tb/s an engine with one lane a pipe.
-- **Documents.** The integration and test notes carry R14's figures outside
-  the ``tx*_ready`` window and the views' derate.

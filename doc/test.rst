@@ -9,9 +9,9 @@ Tumen-MUP Engine Test Note
 ------------------------------
 
 This note is for the test team that writes the production program of
-``mup_engine``. Every figure names the run it came from, and run R14 is the
-build read here: both levels laid out from commit 03cbdac and judged whole
-by sign-off at commit b441b49 (run record R14); release 1.0 is that build. The
+``mup_engine``. Every figure names the run it came from, and run R15 is the
+build read here: both levels laid out at commit 85c9734 and judged whole by
+sign-off at commit 1b58a65 (run record R15). Release 1.1 is that build. The
 test ports and registers are defined in Tumen-MUP Engine Interface, sections
 2.1, 6 and 8, and the test structure in Tumen-MUP Engine Specification,
 section 7.
@@ -38,10 +38,11 @@ The IDCODE is ``{version, part, manufacturer, 1}``: version 0x1 in bits
 31:28, part 0x4D50 in bits 27:12, the manufacturer field in bits 11:1 and a 1
 in bit 0. The manufacturer field is the 11-bit parameter ``MANUFACTURER`` of
 ``mup_tap``, 0 by default, which gives 0x14D50001. ``mup_engine`` instantiates
-the TAP without overriding it, so the netlists of run R14 carry 0. The
-integrator sets the field by overriding ``MANUFACTURER`` at ``u_tap``, which
-changes the top's RTL after its freeze and needs the top synthesized and
-signed off again. The register then reads ``0x14D50001 | (MANUFACTURER << 1)``.
+the TAP without overriding it, so the netlists of run R15 carry 0, and the
+gate-level TAP run on them reads 0x14D50001. The integrator sets the field by
+overriding ``MANUFACTURER`` at ``u_tap``, which changes the top's RTL after
+its freeze and needs the top synthesized and signed off again. The register
+then reads ``0x14D50001 | (MANUFACTURER << 1)``.
 
 All data registers share one 32-bit shift register. BYPASS and SCAN use its
 bit 0, IDCODE bits 31:0 and MBIST bits 26:0, and each shifts least
@@ -146,27 +147,28 @@ with 14 core periods to settle, so ``scan_en`` is not timed at speed. At-speed
 patterns must therefore launch on capture: after the last shift,
 ``scan_en`` falls and settles, two ``core_clk`` pulses 678 ps apart launch and
 capture, and ``scan_en`` rises again before the next shift. Launch on shift is
-not supported. Table 4 gives the slack of the test modes at run R14.
+not supported. Table 4 gives the slack of the test modes at run R15.
 
-.. table:: Table 4. Slack in the test modes, run R14
+.. table:: Table 4. Slack in the test modes, run R15
 
    =========================  =====================  =====================
    Timing                     Shift (10 ns)          Capture (678 ps)
    =========================  =====================  =====================
-   Engine sign-off, setup SS  +236.4 ps              +2.3 ps
-   Engine sign-off, hold FF   +6.5 ps                +4.1 ps
-   Pipe sign-off, setup SS    +775.1 ps              +13.8 ps
-   Pipe sign-off, hold FF     +13.2 ps               +4.9 ps
-   Flat timing, setup SS      +200.5 ps              +7.1 ps
-   Flat timing, hold FF       +7.3 ps                +1.7 ps
+   Engine sign-off, setup SS  +214.0 ps              +3.9 ps
+   Engine sign-off, hold FF   +6.9 ps                +6.9 ps
+   Pipe sign-off, setup SS    +786.1 ps              +14.6 ps
+   Pipe sign-off, hold FF     +12.8 ps               +3.5 ps
+   Flat timing, setup SS      +153.8 ps              +3.0 ps
+   Flat timing, hold FF       +6.9 ps                +3.5 ps
    =========================  =====================  =====================
 
 The sign-off figures are the ``setup_slack_*`` and ``hold_slack_*`` keys of
-each level's whole sign-off report, and the flat figures come from the
-project's flat timing check on the flow's extraction of both levels. Every
-test-mode figure is met. The capture mode's thinnest paths are the lane
-ports ``tx*_ready``, whose window Tumen-MUP Engine Integration Note,
-section 4.2, gives.
+each level's whole sign-off report, the engine's from its run at commit
+1b58a65. The flat figures come from the project's flat timing check, which
+reads sign-off's extraction of both levels. Every test-mode figure is met.
+In capture the engine's setup, the pipe's hold and both flat figures are
+bound at the lane ports ``tx*_ready``, whose window Tumen-MUP Engine
+Integration Note, section 4.2, gives.
 
 2.3 Held during capture
 -----------------------
@@ -229,10 +231,11 @@ The engine has 24 chains. Chain ``k`` for ``k`` = 0 to 15 runs from
 ``scan_out[k]`` with one lockup latch ``scan_lockup_<k>`` at its end. Every
 scan flop (``SDFH``) drives only QN, so each flop inverts the shifted bit, and
 the inverts column gives the parity of the whole chain. Table 6 gives the
-chains from the gate-level scan run on the routed netlists of run R14, which
-measured every length as the hand-off's chain files give it.
+chains from the gate-level scan run on the routed netlists of run R15, which
+measured every length as the hand-off's chain files give it. The lengths are
+unchanged from run R14.
 
-.. table:: Table 6. Engine scan chains, run R14
+.. table:: Table 6. Engine scan chains, run R15
 
    ==========  ==========================  ==========  ============  =======  =======
    Chains      Through                     Pipe chain  Engine flops  Latches  Inverts
@@ -245,20 +248,31 @@ measured every length as the hand-off's chain files give it.
    23          top                                     1,212         1        no
    ==========  ==========================  ==========  ============  =======  =======
 
-A pipe holds 17,741 scan flops and the top 9,690, and no flop is left
-unchained (gate-level scan run, R14). The longest chain takes 4,436 shift
-cycles. The lockup latches add no shift cycle.
+A pipe holds 17,741 scan flops and the top 9,690, and no scan flop is left
+unchained (gate-level scan run, R15). The spare flops (section 5.3) are off
+the chains. The longest chain takes 4,436 shift cycles. The lockup latches
+add no shift cycle.
+
+The gate-level runs simulate copies of the routed netlists, and since commit
+463abfd they leave every idle spare group out of those copies. A group whose
+every pin is on its tie net cannot reach another net, and the simulator
+spent 390 s on the scan run of R15's netlists with the groups against 5 s
+without them. A group with a cell in use, as after a metal-only change,
+stays whole, which the ``gate-spares-kept`` case of ``make gate-negative``
+checks. The gate-level figures of this note come from the runs of
+``make signoff`` on R15's build, which still simulated every group.
 
 3.2 Chain description files
 ---------------------------
 
 One description file per chain, ``chain_00.txt`` to ``chain_23.txt``, is
-committed under ``handoff/scan/`` (run R14). Each file lists the chain in shift
-order, from ``scan_in[k]`` to ``scan_out[k]``, one line per cell, with the
-instance name, the cell type, the scan input pin (``SI`` of a scan flop, ``D``
-of a lockup latch), the output pin (``QN`` of a scan flop, ``Q`` of a latch),
-and a mark on each lockup latch. The files are checked against the gate-level
-scan run: their flop counts, latches and parity must match Table 6.
+committed under ``handoff/scan/`` (run R15, commit 1b58a65). Each file lists
+the chain in shift order, from ``scan_in[k]`` to ``scan_out[k]``, one line per
+cell, with the instance name, the cell type, the scan input pin (``SI`` of a
+scan flop, ``D`` of a lockup latch), the output pin (``QN`` of a scan flop,
+``Q`` of a latch), and a mark on each lockup latch. The files are checked
+against the gate-level scan run: their flop counts, latches and parity must
+match Table 6.
 
 4 MBIST
 =======
@@ -274,7 +288,7 @@ of reset and ``core_clk`` at 678 ps. Through the TAP:
    and 26:4 read 0 too.
 2. Scan mode 1 and start 1. At that Update-DR ``mbist_mode`` rises, every
    ``rx*_ready`` falls within 16 cycles (15 cycles measured, bench ``mbist``,
-   run R14), and the first march operation follows at least 64 cycles after
+   run R15), and the first march operation follows at least 64 cycles after
    the mode rose. A start is ignored while the core is in reset or a march
    runs.
 3. Wait, then poll: scan mode 1 and start 0 and read bit 2 (done). Every
@@ -283,7 +297,7 @@ of reset and ``core_clk`` at 678 ps. Through the TAP:
 4. Once done reads 1, bits 26:4 hold fail bits 22 to 0, steady after done.
    The march passes when they are all 0.
 5. Scan mode 0 and start 0. The top sweeps every table and the lanes open
-   2,042 cycles after that update (bench ``mbist``, run R14), with no session
+   2,042 cycles after that update (bench ``mbist``, run R15), with no session
    and no path row.
 
 A core reset during a march ends it with done 0 and the fail bits cleared.
@@ -311,7 +325,7 @@ every bit of each read with the expected background.
 The march is 10 operations a word, 20,480 cycles, and ``done`` rises at most
 20,600 cycles after the start is taken (Tumen-MUP Engine Interface, section
 6.2). From the Update-DR that starts it to the Capture-DR that reads done,
-the bench measured 21,582 cycles (run R14), on the RTL and on the routed
+the bench measured 21,582 cycles (run R15), on the RTL and on the routed
 netlists alike, against the limit of 25,000 cycles. That figure is an upper
 bound that includes the TAP polling: done is seen only at the Capture-DR of a
 poll, and each poll is a register scan at the 20 ns ``tck``.
@@ -340,22 +354,24 @@ pipe's netlist, under ``u_pipe<p>``).
 The first four are ``fakeram_256x128``, the path table ``fakeram7_64x256`` and
 the shadow banks ``fakeram7_2048x39``. The order is that of ``mup_test_bus``,
 which collects ``{shadow fails, pipe 3, ..., pipe 0}`` from the buses that
-``mup_engine`` connects, and of each pipe's ``mbist_fail[4:0]``. In the bench's fault run of R14 a cell stuck at 1 in
-macro 19 (the path table of ``u_pipe3``) gave fail bits 0x080000, bit 19 alone,
-and the gate-level fault runs on the routed netlists of R14 each found their
-drawn macro alone: seed 1 macro 19 (0x080000), seed 3 macro 21, shadow bank 1
-(0x200000), and seed 5 macro 0 (0x000001).
+``mup_engine`` connects, and of each pipe's ``mbist_fail[4:0]``. In the
+bench's fault run of R15 a cell stuck at 1 in macro 19 (the path table of
+``u_pipe3``) gave fail bits 0x080000, bit 19 alone, and the gate-level fault
+runs on the routed netlists of R15 each found their drawn macro alone:
+seed 1 macro 19 (0x080000), seed 3 macro 21, shadow bank 1 (0x200000), and
+seed 5 macro 0 (0x000001).
 
 4.4 Power
 ---------
 
-Sign-off's all-macro MBIST run of R14 (``power_mw``, at TT, activity over the
-march) gives 344.9 mW for the engine and 61.6 mW for one pipe. The engine's
-figure counts each pipe at the 80.4 mW of its workload run, since sign-off
+Sign-off's all-macro MBIST run of R15 (``power_mw``, at TT, activity over the
+march) gives 346.2 mW for the engine and 61.74 mW for one pipe. The engine's
+figure counts each pipe at the 80.83 mW of its workload run, since sign-off
 gives a hardened block its own run's power alone, so no figure yet gives the
-whole engine with every pipe in MBIST; with the pipes at 61.6 mW it would be
-about 75 mW lower. The static drop in MBIST is 1.78% on VDD and 1.53% on VSS
-at the top, 0.20% and 0.18% in a pipe, and 1.982% summed, against 2.4%.
+whole engine with every pipe in MBIST. With the pipes at 61.74 mW it would be
+about 76 mW lower. The static drop in MBIST is 1.79% on VDD and 1.54% on VSS
+at the top, 0.19% and 0.21% in a pipe, and 1.996% summed (each level's worse
+rail), against 2.4%.
 
 5 Stuck-at ATPG
 ===============
@@ -409,10 +425,11 @@ Table 9 gives the constraints held through every pattern.
 ------------------
 
 Table 10 gives the sequential cells off the chains, counted in the routed
-netlists of run R14. The tool must model them as non-scan state, and the TAP
-and mode registers as the constants of Table 9.
+netlists of run R15. The tool must model them as non-scan state, the TAP
+and mode registers as the constants of Table 9, and the spare flops as
+constants.
 
-.. table:: Table 10. Non-scan cells, run R14
+.. table:: Table 10. Non-scan cells, run R15
 
    ==========================  =====  ========================================
    Cells                       Count  Where
@@ -424,12 +441,17 @@ and mode registers as the constants of Table 9.
                                       the mode, start and status
                                       synchronizers of ``u_test_bus``
    Lockup latches, ``DLLx1``   72     16 in each pipe, 8 at the top
+   Spare flops, ``DFFHQNx1``   176    ``spare_g*_dff0`` and ``dff1``, 24 in
+                                      each pipe and 80 at the top
    ==========================  =====  ========================================
 
 The 52 status synchronizer flops run on ``tck`` and the other eight
-synchronizer flops on ``core_clk``. The clock gates, 178 ``ICGx1`` at the top
-and 14 in each pipe (run R14), hold no test state and need their cell model
-with the test enable on ``scan_en``.
+synchronizer flops on ``core_clk``. Each spare flop has its clock and data on
+its group's tie net and its output open. Its clock is tied low, so its state
+never changes. The other cells of a spare group have every input tied low and
+every output open. The clock gates, 178 ``ICGx1`` at the top and 14 in each
+pipe (run R15), hold no test state and need their cell model with the test
+enable on ``scan_en``.
 
 5.4 Stuck-at coverage: what is known
 ------------------------------------
@@ -478,7 +500,7 @@ That figure is not the pipe's coverage, for four reasons:
 - no generated vector was simulated on the chained netlist through the
   protocol of section 5.1;
 - the write-back and receive units are those of the RTL before the fixes of
-  review rows C7 and C8 (run R13), which the routed netlists of run R14
+  review rows C7 and C8 (run R13), which the routed netlists of run R15
   carry.
 
 The tool also crashed without a message in 2 of 15 runs and finished when

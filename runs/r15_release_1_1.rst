@@ -93,6 +93,12 @@ views). Table 1 gives the means at each step on the same layout.
    Sized pads, pipes' mean (R15)            555.08        553.77
    =======================================  ============  ==========
 
+These are the means that the constraints' helper gives (``mean_clock_arrival``,
+with drivers and derates set), from which the port budgets count. The clock
+check's means in section 7 are taken midway between the derated early and
+late arrivals of the top's registers and of the pipes' flops, and are not
+the same figure.
+
 At FF the last build reads 373.90 ps with the views and 370.92 ps flat,
 since the top's tree and the pipes' scale a little differently between the
 corners.
@@ -431,8 +437,6 @@ take about 90 minutes after it. Release 1.1 is therefore a candidate.
   output classes (sections 3 and 8).
 - CI has not run from a fresh clone of this record's commit; its time is the
   landing's.
-- The integration and test notes carry R14's figures outside the
-  ``tx*_ready`` window and the views' derate.
 - Stuck-at coverage is not known; mutants survive on arguments (pipe 24;
   engine 1, 11, 21, 29 and 98); the one-beat stream is not analysed for power
   or drop; a path row write under a one-beat stream holds two heads.

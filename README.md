@@ -76,9 +76,6 @@ Known limits, each with its figure in the release note:
   (run records R12 and R13).
 - 3.0 Tb/s an engine with one lane a pipe; the one-beat stream is not
   analysed for power or drop.
-- The integration and test notes carry R14's figures outside the
-  `tx*_ready` window and the views' derate (integration note, sections 4.2
-  and 4.4).
 
 Table 1 gives each target of the requirements against the latest measured
 figure and the run or check that produced it.
@@ -87,7 +84,7 @@ figure and the run or check that produced it.
 |---|---|---|---|
 | Clock | 678 ps at SS, every mode | pipe +8.9 ps, engine +2.5 ps by sign-off; flat +3.0 ps with sign-off's extraction | R15 |
 | Engine size | about 315,000 placed cells | 391,351 cells in the engine (4 pipes and the top) as routed, 1,936 of them spare cells | R15 |
-| Cells per level | about 110,000 synthesized at most | pipe 64,789, top 23,732 | R13; synthesis unchanged since |
+| Cells per level | about 110,000 synthesized at most | pipe 64,789, top 23,732 (sign-off's count: 64,784 and 23,725) | R13, and sign-off of R15; synthesis unchanged since R13 |
 | Transmit rate at peak load | at least 99% of beats per cycle | 99.22% | bench `workload`, R15 |
 | Lane latency | at most 15 cycles | 14 | bench `workload`, R15 |
 | MBIST length | under 25,000 cycles | 21,582 (upper bound, TAP polling), RTL and routed netlists | bench `mbist`, R15 gate-level run |
