@@ -560,7 +560,8 @@ analysis run again.
 ===================
 
 On the build of run R15 the pipe's whole run and the engine's whole run at
-commit 1b58a65 give SIGNOFF PASS, and every own check of ``make signoff``
+commit 1b58a65 give SIGNOFF PASS, both pass sign-off's release bars at
+commit 3a3213b (release 1.1), and every own check of ``make signoff``
 passes. Table 10 gives what the chip must still plan around.
 
 .. list-table:: Table 10. Known limitations, run R15
@@ -570,10 +571,6 @@ passes. Table 10 gives what the chip must still plan around.
    * - Item
      - Figure
      - Effect on the chip
-   * - Release bars
-     - release 1.1 has not been run under sign-off's release bars
-       (``make release``)
-     - release 1.1 is a candidate until both levels pass them
    * - ``tx*_ready`` window
      - sign-off: setup +2.46 ps at SS and hold +6.49 ps at FF (both
        ``tx2_ready``, mbist); flat: setup +2.97 ps at SS and hold +3.48 ps

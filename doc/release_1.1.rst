@@ -5,13 +5,15 @@ Tumen-MUP Engine Release 1.1
 1 Release
 =========
 
-Release 1.1 of ``mup_engine`` is the build of run R15, commit 1b58a65:
+Release 1.1 of ``mup_engine`` is commit 3a3213b, the build of run R15:
 both levels laid out at full size from an empty build in a clean checkout,
 each judged whole by the sign-off command, and the hand-off views written
-from that build. It changes the layout, not the RTL, which is the freeze of
-commit 23adfad as in release 1.0 (commit 65b226a). Both levels give SIGNOFF PASS on that build
-(``mup_pipe``: 28 passed; ``mup_engine``: 30 passed), and every own check
-of ``make signoff`` passes on it.
+from that build and committed at 1b58a65. The commits after 1b58a65 change
+tests and documents only. Release 1.1 changes the layout, not the RTL, which
+is the freeze of commit 23adfad as in release 1.0 (commit 65b226a). Both
+levels give SIGNOFF PASS on that build (``mup_pipe``: 28 passed;
+``mup_engine``: 30 passed) and under sign-off's release bars at 3a3213b
+(29 and 31 passed), and every own check of ``make signoff`` passes on it.
 
 2 What changed since 1.0
 ========================
@@ -69,13 +71,25 @@ All on the one build of run R15:
   loaded net of the pipe is a port net, which flat timing annotates from the
   engine's side.
 
-Not run on this build: ``make release`` and CI from a fresh clone of the
-release commit.
+- ``make release`` at commit 3a3213b, on the same build, each level into its
+  own folder:
+
+  ::
+
+    PASS  rebuilt      28 of 28 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS mup_engine: 31 passed; not applicable: frozen, antenna, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS mup_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Both reports carry ``"release": true``; ``release: 0 of 2 levels failed``
+  in 93.8 minutes.
+- CI (``.ci/run``) from a fresh clone of 3a3213b with an empty environment
+  and the machine otherwise idle: 19 of 19 steps passed in 23.0 minutes, the engine's early check (874 s) the longest step.
 
 4 Known limits
 ==============
 
-- **Release bars.** ``make release`` has not run on 1.1.
 - **Views against flat timing.** On ``tx*_ready`` the two readings differ by
   up to 1.4 ps of setup and 3.6 ps of hold, since each counts the budget
   from the register nearest its own mean clock arrival, and those registers'

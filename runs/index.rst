@@ -179,7 +179,7 @@ from sign-off's slack check with its own extraction. Table 1 lists the runs.
    * - R15
      - pipe, engine
      - 23adfad
-     - extraction as sign-off's, clock balance to the pipes' mean, tx*_ready window, spare cells, whole sign-off
+     - extraction as sign-off's, clock balance to the pipes' mean, tx*_ready window, spare cells, whole sign-off and release bars
      - engine +2.5 (mbist, sign-off); pipe +8.9; flat +3.0 (func, capture)
      - 0 (sign-off)
      - engine +6.5 at FF (sign-off); pipe +3.5; flat +3.5 at FF (func, capture)

@@ -337,7 +337,13 @@ the engine's timers count an output budget from the reference register's
 late arrival on both edges, and flat timing and OpenROAD each otherwise
 (run record R12), so these classes differ by 14 to 66 ps between readings
 in the same direction as in R14, and every reading passes them by 8.7 ps or
-more.
+more. The engine's hand-off views, which are written from the engine timed
+with the pipes' views, agree with flat timing on the same outputs within
+4.4 ps (lane outputs) and 3.5 ps (``rx*_ready``) once both are read under
+the integration constraints, with an ideal clock at the engine's pin and no
+budget (section 10, Table 8). The pipes' views therefore give these paths
+within a few picoseconds, and the 14 to 66 ps lie in how each timer counts a
+budget from its reference register.
 
 9 Before and after
 ==================
@@ -422,21 +428,40 @@ without the integration constraints' derate (26.1 to 34.2 ps off on
 11 Release
 ==========
 
-``make release`` has not run on this build: the engine's whole run had to
-be repeated after the hand-off views were committed, and the release runs
-take about 90 minutes after it. Release 1.1 is therefore a candidate.
+``make release`` ran both levels whole again under sign-off's release bars
+at commit 3a3213b, on the same build, each into its own folder. The commits
+after 1b58a65 change tests and documents only, and the release runs compare
+their figures with the recorded ones of section 6:
+
+::
+
+  PASS  slack        72 of 72 items passed, 650 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mup_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  rebuilt      28 of 28 items passed, 0 s
+  PASS  slack        84 of 84 items passed, 547 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mup_engine: 31 passed; not applicable: frozen, antenna, faults
+  release: 0 of 2 levels failed
+
+Both reports carry ``"release": true``. Release 1.1 is commit 3a3213b.
+
+CI (``.ci/run``) from a fresh clone of 3a3213b with an empty environment
+and the machine otherwise idle: 19 of 19 steps passed in 23.0 minutes, the
+engine's early check (874 s) the longest step. Its fresh build gave both
+levels' GDS with R15's checksums (1f93756... for the pipe, 507ed8e... for
+the engine), and its ``make gate``, with the 52 idle spare groups of the two
+netlists left out of the simulation copies, passed in 44 s (scan run 4.35 s,
+against 395.9 s with the groups in ``make signoff``).
 
 12 Not run or open
 ==================
 
-- ``make release`` has not run on release 1.1 (section 11).
 - ``make views-vs-flat`` fails on the scan ports, 19.0 ps at SS against
   10 ps (section 10), as in R14; the row stands in ``signoff/pending``.
 - The views and flat timing differ by up to 1.4 ps of setup and 3.6 ps of
   hold on ``tx*_ready``, not the 1 ps aimed for, and by 14 to 66 ps on the
   output classes (sections 3 and 8).
-- CI has not run from a fresh clone of this record's commit; its time is the
-  landing's.
 - Stuck-at coverage is not known; mutants survive on arguments (pipe 24;
   engine 1, 11, 21, 29 and 98); the one-beat stream is not analysed for power
   or drop; a path row write under a one-beat stream holds two heads.

@@ -33,18 +33,28 @@ Releases are named by their commit.
 | Release | Commit | Run | Release run |
 |---|---|---|---|
 | 1.0 | 65b226a | R14 | both levels SIGNOFF PASS under the release bars |
-| 1.1 | 1b58a65 | R15 | not yet run |
+| 1.1 | 3a3213b | R15 | both levels SIGNOFF PASS under the release bars |
 
-**Release 1.1 candidate** (run R15). `make signoff` ran start to end in a
-clean checkout of commit 85c9734 with an empty `build/`. The pipe gives
-SIGNOFF PASS. The engine's first whole run failed one check, `rebuilt`,
-because the committed hand-off views were still R14's; commit 1b58a65 adds
-the views of this build, and the engine's whole run on the same build at
-that commit gives SIGNOFF PASS (30 passed, `rebuilt` 28 of 28; setup +2.5 ps, hold +6.5 ps). Every own check of `make signoff` passes on the same build: flat timing through both levels in every mode with sign-off's extraction (setup +3.0 ps at SS, hold +3.5 ps at FF), the clock hierarchy, the SLVT share, utilization, the GDS without dates, the flow's extraction equal to sign-off's, the MBIST drop runs, the summed drop (2.00% at the workload, 2.00% in MBIST, against 2.4%) and the gate-level scan, reset, MBIST and TAP runs. `make release` has not
-run on 1.1 yet. The release note is
-[doc/release_1.1.rst](doc/release_1.1.rst) and the run record
-[runs/r15_release_1_1.rst](runs/r15_release_1_1.rst); release 1.0's are
-[doc/release_1.0.rst](doc/release_1.0.rst) and
+**Release 1.1** (commit 3a3213b, run R15). Both levels give SIGNOFF PASS
+on one build, laid out from a clean checkout, and pass sign-off's release
+bars; every own check of `make signoff` passes on the same build. `make
+signoff` ran start to end in a clean checkout of commit 85c9734 with an
+empty `build/`. The pipe gave SIGNOFF PASS. The engine's first whole run
+failed one check, `rebuilt`, because the committed hand-off views were still
+R14's; commit 1b58a65 adds the views of this build, and the engine's whole
+run on the same build at that commit gave SIGNOFF PASS (30 passed, setup
++2.5 ps, hold +6.5 ps). The own checks cover flat timing through both levels
+in every mode with sign-off's extraction (setup +3.0 ps at SS, hold +3.5 ps
+at FF), the clock hierarchy, the SLVT share, utilization, the GDS without
+dates, the flow's extraction against sign-off's, the MBIST drop runs, the
+summed drop (2.001% at the workload, 1.996% in MBIST, against 2.4%) and the
+gate-level scan, reset, MBIST and TAP runs. `make release` ran both levels
+under the release bars at commit 3a3213b, which changes only tests and
+documents after 1b58a65: SIGNOFF PASS for `mup_pipe` (29 passed) and
+`mup_engine` (31 passed). The figures below come from those runs. The
+release note is [doc/release_1.1.rst](doc/release_1.1.rst) and the run
+record [runs/r15_release_1_1.rst](runs/r15_release_1_1.rst); release 1.0's
+are [doc/release_1.0.rst](doc/release_1.0.rst) and
 [runs/r14_closing.rst](runs/r14_closing.rst). Both levels are routed to GDS
 at full size with one lane per pipe (the sizing decision is in run record
 R01), and the RTL is the freeze of commit 23adfad (run R13).
@@ -61,11 +71,11 @@ the integration constraints carry the derate of the engine's views, and
 
 Known limits, each with its figure in the release note:
 
-- Release 1.1 has not been judged under sign-off's release bars.
 - The pipes' views and flat timing still differ by up to 1.4 ps of setup
   and 3.6 ps of hold on `tx*_ready`, by 5.2 ps on `rx*_data` in mbist, and
   by 14 to 66 ps on the two output classes, where the timers count an output
-  budget's reference differently (run record R15, sections 3 and 8).
+  budget's reference differently; read under the integration constraints
+  those outputs agree within 4.4 ps (run record R15, sections 3, 8 and 10).
 - The engine's timing views agree with flat timing within 10 ps on every
   port class but the scan ports (19.0 ps at SS, latch-launched `scan_out`),
   with the integration constraints' derate and no setting of the chip's
@@ -107,7 +117,7 @@ matplotlib (Debian `python3-matplotlib`); nothing else reads them.
 
 | Command | What it does |
 |---|---|
-| `make test` | every check that CI runs (`.ci/run` calls it): function checks beside the layout, each level's early constraint check from its placement on, then the checks of the routed layouts; 18 steps in 19.1 minutes from a fresh clone of ef230de with an empty environment and the machine otherwise idle (37.0 minutes on b441b49 beside the pipe's sign-off, R14) |
+| `make test` | every check that CI runs (`.ci/run` calls it): function checks beside the layout, each level's early constraint check from its placement on, then the checks of the routed layouts; 19 steps in 23.0 minutes from a fresh clone of 3a3213b (release 1.1) with an empty environment and the machine otherwise idle, the engine's early check (874 s) the longest |
 | `make unit` | unit testbenches under `tests/unit` |
 | `make bench` | the engine testbench runs in the four-state simulator |
 | `make bench-misses` | the listed bench misses, each expected to fail (none listed since R13) |
