@@ -41,6 +41,10 @@ levels give SIGNOFF PASS on that build (``mup_pipe``: 28 passed;
   of the output arcs (Tumen-MUP Engine Integration Note, section 4.4), and
   the hand-off adds the pipe's routed netlist and extraction
   (``mup_pipe.v``, ``mup_pipe.spef``) for the chip's flat timing.
+- **Gate-level runs.** The simulation copies of the routed netlists leave
+  out every idle spare group, whose pins are all on its tie net. With the
+  tied spare flops in place the scan run took 390 s against 4.35 s, which had
+  put CI over 30 minutes. A group with a cell in use stays whole.
 
 3 What was run
 ==============
