@@ -45,7 +45,9 @@ port's register.
      - 1
      - async
      -
-     - Core reset, active low, asserted asynchronously, synchronized inside
+     - Core reset, active low, sampled on the rising edge of ``core_clk`` by
+       a two-flop synchronizer. It must be low across at least two rising
+       edges, and a shorter pulse may be lost
    * - ``rx{L}_valid``
      - in
      - 1
@@ -322,22 +324,43 @@ lane in the order in which they arrived, with acknowledgment packets between
 them, and never change lanes.
 
 ``rx*_ready`` is 0 while the lane is closed (core reset, initialization sweep,
-MBIST mode), while four of its configuration commands wait for their
-acknowledgment packets, while its two-entry command register is full (a
-command leaves it once its words are sent to the sequencer), and while the
-pipeline is stalled by ``tx*_ready``. A command head taken on an edge counts
-in both limits from that edge on.
-It also falls for a cycle after a head that gains a beat and before a slot that
-admission keeps for a reservation.
+MBIST mode), while it counts four configuration commands, while its two-entry
+command register is full (a command leaves it once its words are sent to the
+sequencer), and while its two-entry receive skid is full. A lane counts a
+command from the edge that takes its head until its acknowledgment beat
+enters the lane pipeline, 12 cycles before that beat leaves with
+``tx*_ready`` at 1. A command head taken on an edge counts in both limits from
+that edge on.
+
+The pipeline stalls once both entries of the lane's output skid are full, and
+not before, so the lane goes on taking beats for some cycles after
+``tx*_ready`` falls. A stall stops admission, and the receive skid then fills
+with at most two beats.
+
+``rx*_ready`` is also 0 in the second cycle after the edge that takes the eop
+beat of a packet that gains a beat, and for a cycle before a slot that
+admission keeps for a reservation. Admission judges the gain from the head
+beat's fields alone, behind a tag too. With EtherType 0x0800, IPv4 byte 0
+equal to 0x45, protocol 17 and UDP destination port 2152 the gain is 20 bytes.
+With EtherType 0x86DD and next header 4 or 41 it is 4 bytes for SID function
+0x0044 and 24 bytes for 0x0066. A packet gains a beat when the ``mty`` of its
+eop beat is below its gain. A frame that matches these fields but is no
+candidate (an IPv4 fragment, other GTP-U fields, an IPv6 version other than 6)
+also takes the extra output slot, and a miss leaves that slot idle.
 
 3.2 Latency and throughput
 --------------------------
 
 A head beat taken at edge 0 leaves (``tx*_valid``, ``tx*_sop`` and
-``tx*_ready`` sampled at 1) at edge 13 when it waited for no reservation, and
-by edge 15 at the latest, provided its beats arrived on consecutive cycles and
-``tx*_ready`` stayed 1. A packet's output beats follow each other on
-consecutive cycles unless its input had a gap or ``tx*_ready`` fell.
+``tx*_ready`` sampled at 1) at edge 13 plus the cycles that it waits for
+admission, provided its beats arrived on consecutive cycles and ``tx*_ready``
+stayed 1. A head waits for a slot that admission keeps for a reservation and
+for the extra output slot of a packet ahead of it that gains a beat, and never
+more than two cycles, so it leaves by edge 15. A head taken on the edge after
+the eop beat of a packet that gains a beat waits one cycle for that packet's
+extra slot, and leaves at edge 14 unless it also waits for a reservation. A
+packet's output beats follow each other on consecutive cycles unless its input
+had a gap or ``tx*_ready`` fell.
 
 A gap inside a packet (``rx*_valid`` low between its ``sop`` and ``eop``) is
 legal. The packet then leaves later by the length of the gap, with the same
@@ -360,7 +383,9 @@ A lane sorts each packet at its head into uplink, downlink, configuration or
 other. A packet is a candidate of a class only when every field of Table 3 or
 Table 5 matches and the frame is at least ``off`` plus the class's header
 length plus one byte long. Anything else passes unchanged with status 0x00. The
-received IPv4 header checksum and UDP checksum are not checked.
+received IPv4 header checksum and UDP checksum are not checked. Output length
+fields are computed modulo 65,536, and only a downlink packet with an inner
+length above 65,491 exceeds 65,535 in one of them.
 
 4.2 Uplink
 ----------
@@ -547,7 +572,7 @@ Table 8 gives the 44 command bytes.
    * - 12
      - Path row, 0 to 63 (1, 2, 3)
    * - 13
-     - QFI in bits 5:0 (1)
+     - QFI in bits 5:0 (1). Bits 7:6 are ignored
    * - 14 to 15
      - Uplink function (3)
    * - 16 to 31
@@ -557,7 +582,7 @@ Table 8 gives the 44 command bytes.
      - Locator (1, 2, 3). For operation 4, bytes 32 to 35 are the engine's
        IPv4 source
    * - 40
-     - Flags, bit 0 the peer is IPv4 (3)
+     - Flags, bit 0 the peer is IPv4 (3). Bits 7:1 are ignored
    * - 41 to 43
      - Zero, not checked
 
@@ -593,8 +618,8 @@ command writes nothing.
      - 1, fourth
    * - 6
      - row mismatch
-     - The row is unwritten, or its peer or locator contribution differs from
-       the command's
+     - The row is unwritten, or its peer's or locator's contribution to the
+       fingerprint or to ``idx0`` differs from the command's
      - 1, fifth
    * - 3
      - not found
@@ -610,10 +635,12 @@ command writes nothing.
      - Done
      - all, last
 
-The row compare is on the 16-bit fingerprint contributions, so a peer or
-locator with the same contribution as the row's is accepted, and its packets
-then fail the confirm with status 0x11. A path row write and a source address
-write go to all four pipes.
+The row compare is on the peer's and the locator's contributions to the
+16-bit fingerprint and to the 8-bit ``idx0`` (Tumen-MUP Engine Specification,
+sections 4.4 and 5.1). A peer or locator that shares only its fingerprint
+contribution with the row's is refused with status 6. One that shares both
+contributions is accepted, and its packets then fail the confirm with status
+0x11. A path row write and a source address write go to all four pipes.
 
 Table 10 gives the acknowledgment packet, one beat of 64 bytes with ``mty`` 0
 and sideband ``{8'h20, 56'b0}``. It is untagged.
@@ -783,7 +810,10 @@ Capture-DR loads the status, and Update-DR writes the mode and start bits.
      - Capture and update
    * - 0
      - mode
-     - Reads ``mbist_mode``. A write sets ``mbist_mode``
+     - Reads ``mbist_mode``. A write sets ``mbist_mode``. Loading another
+       instruction leaves ``mbist_mode`` as it is, and only an Update-DR with
+       MBIST loaded or a TAP reset (``trst_n`` or Test-Logic-Reset) changes
+       it
    * - 1
      - start
      - Reads 1 while a march runs. Writing 1 with mode 1 starts a march,
@@ -860,9 +890,10 @@ resource, or states that the order is free.
        accepted after its acknowledgment packet uses it.
    * - 4. Configuration packets on several lanes at once
      - Each lane keeps up to two commands until their words are sent to the
-       sequencer and counts up to four commands that wait for their
-       acknowledgment packets, and its ``rx*_ready`` is 0 while either is
-       full. The sequencer
+       sequencer, and counts up to four commands, each until its
+       acknowledgment beat enters the lane pipeline, 12 cycles before that
+       beat leaves with ``tx*_ready`` at 1. Its ``rx*_ready`` is 0 while
+       either limit is reached. The sequencer
        serves one command at a time, round robin over the pipes. A lane's
        commands are served and acknowledged in its own order, and the order
        between lanes is free.
@@ -870,9 +901,11 @@ resource, or states that the order is free.
      - The acknowledgment beat takes an output slot that admission keeps free
        between two packets, and no packet's latency exceeds 15 cycles. It
        leaves after every packet accepted before its configuration packet,
-       and its place among later packets is free. With the sequencer idle and
-       ``tx*_ready`` at 1 it leaves within 80 cycles of its configuration
-       packet's last beat.
+       and its place among later packets is free. Acknowledgment beats are
+       admitted only between packets. With the sequencer idle and
+       ``tx*_ready`` at 1 it leaves within 80 cycles of the later of two
+       beats, its configuration packet's last beat and the last beat of the
+       packet that the lane is receiving when the acknowledgment reaches it.
    * - 6. MBIST start against reset
      - A start written while the core is in reset is ignored. A core reset
        during a march ends it with ``done`` 0 and the fail bits cleared,
@@ -888,7 +921,8 @@ resource, or states that the order is free.
        tables. Acknowledgment packets still leave on closed lanes. The first
        march operation comes 64 cycles or more after ``mbist_mode`` rises.
        When it falls, every table is swept and the lanes open with no session
-       and no path row.
+       and no path row. Every ``rx*_ready`` rises within 2,500 cycles of the
+       Update-DR that clears ``mbist_mode``.
    * - 8. Core reset in mid-packet
      - A packet partly received is dropped, a packet partly sent stops
        without its ``eop`` beat, and nothing accepted before the reset leaves

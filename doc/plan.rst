@@ -121,8 +121,10 @@ stage valid.
 An admitted head leaves 13 cycles after its acceptance when it waited no cycle
 before admission, its beats arrived on consecutive cycles and ``tx*_ready``
 stayed high. An accepted head waits at most two cycles before admission, so the
-lane latency is at most 15 cycles. The pipeline stalls from a registered copy
-of ``tx*_ready``, and a stall freezes every stage register of the lane.
+lane latency is at most 15 cycles. The pipeline stalls once both entries of
+the output skid are full, from a flag registered with them, and until then
+the lane goes on taking beats after ``tx*_ready`` falls. A stall freezes every
+stage register of the lane.
 
 3.2 Beat accounting and admission
 ---------------------------------
@@ -130,19 +132,24 @@ of ``tx*_ready``, and a stall freezes every stage register of the lane.
 Every admitted input beat owns the output slot 13 cycles (plus its wait)
 later. A packet that leaves with one beat more than it came with also owns the
 slot after its eop beat, and admission holds its successor back by one cycle.
-This is decided at the eop beat from its ``mty`` and from the head's class,
-tag, outer family and SID function. Admission counts beats as if the packet
-hits, and a miss leaves its extra slot idle. A packet that leaves shorter
-leaves an idle slot. Each packet therefore owns the larger of its hit and miss
-beat counts, and nothing admitted ever needs a slot that it does not own.
+This is decided at the eop beat from its ``mty`` and from fields of the head
+beat alone: the EtherType behind an optional tag, IPv4 byte 0, the protocol
+and the UDP destination port, or the IPv6 next header and the SID function
+(Tumen-MUP Engine Interface, section 3.1, gives the values). A frame that
+matches these fields but is no candidate (an IPv4 fragment, other GTP-U
+fields, an IPv6 version other than 6) also owns the extra slot and costs its
+successor a cycle. Admission counts beats as if the packet hits, and a miss
+leaves its extra slot idle. A packet that leaves shorter leaves an idle slot.
+Each packet therefore owns the larger of its hit and miss beat counts, and
+nothing admitted ever needs a slot that it does not own.
 
 Admission also holds back one head in three cases: to give a sequencer write
 an edge without the read that it competes with (4.5) when no free edge has
 come within two edges, to give a write-back that has waited 16 cycles its
 port, and to free an output slot for an acknowledgment beat. ``rx*_ready``
-comes from a flop. It falls after a head that gains a beat and before each
-reserved slot, so that an accepted head never waits more than two cycles in
-the skid.
+comes from a flop. It falls in the second cycle after the eop beat of a
+packet that gains a beat and before each reserved slot, so that an accepted
+head never waits more than two cycles in the skid.
 
 The flop decides one edge before the beat that it admits, while the beat
 taken on the same edge is still on the wires. Its class is therefore read at
@@ -278,6 +285,8 @@ most significant bit first, and has no reflection and no final XOR.
 * The fingerprint ``fp`` is CRC-16 (polynomial 0x1021) of ``K``.
 * ``idx1`` is ``idx0`` XOR bits 7:0 of CRC-32C (polynomial 0x1EDC6F41) of the 48-bit ``{id, fp}``.
 
+Way 0 of each table is read and written at ``idx0``, and way 1 at ``idx1``.
+
 The check stage selects a way on id and fingerprint together, and the
 sequencer refuses a key whose candidate slots already hold that pair. Because
 the second index depends on the first and on ``{id, fp}`` alone, two keys that
@@ -330,18 +339,23 @@ Fingerprints are not stored. Because every CRC here is linear, the fingerprint
 of a key is ``F(id) XOR G(rest)``, where ``F`` and ``G`` are the CRC-16 of the
 key with the other part zero. The sequencer keeps for each path row its uplink
 contribution ``G({peer})`` and its downlink contribution
-``G({64'b0, locator})``, and recomputes the fingerprint of a stored slot from
-its id and its row. A command's own indexes and fingerprints are computed from
-the peer and locator that it carries.
+``G({64'b0, locator})``, with the same parts' contributions to ``idx0``
+beside them, and recomputes the fingerprint of a stored slot from its id and
+its row. A command's row is checked against both contributions. A command's
+own indexes and fingerprints are computed from the peer and locator that it
+carries.
 
 5.2 Commands
 ------------
 
 Configuration commands come from the four lanes over ``cfg_req`` and are
 served one at a time, round robin over the pipes, whole commands at a time.
-One change completes within 32 cycles. A lane keeps each command in its queue
-until the acknowledgment packet has left, so its acknowledgments return in its
-command order, while the order between lanes is free.
+One change completes within 32 cycles. A lane keeps up to two commands until
+their words are sent, and counts up to four commands, each from the edge that
+takes its head until its acknowledgment beat enters the lane pipeline, 12
+cycles before that beat leaves with ``tx*_ready`` at 1. A lane's commands are
+served in its own order, so its acknowledgments return in its command order,
+while the order between lanes is free.
 
 * A session add reads the two uplink and two downlink candidate shadow words, decides, writes the downlink (reverse) entry, then the uplink (forward) entry, updates both shadow halves and counts the row.
 * A session delete finds both slots by key (valid, id and row equal), writes the forward entry to zero, then the reverse entry, updates the shadow and uncounts the row.
@@ -405,13 +419,14 @@ steady once done has risen, so they are read after the synchronized done.
 --------------
 
 Core logic uses a synchronous reset, because no ASAP7 scan flop has an
-asynchronous one. ``core_rst_n`` asserts asynchronously at the top's
-synchronizer and reaches each pipe through registered stages. The top holds its
-own logic and the pipes' reset asserted for 16 cycles after ``core_rst_n``
-rises at its synchronizer, then leaves reset once every ``core_rst_done`` is
-high. Sixteen cycles exceed the reset's trip to the pipes and the return of
-``core_rst_done``, so a short or repeated pulse can never release the top
-against a stale ``core_rst_done``.
+asynchronous one. ``core_rst_n`` is sampled on the rising edge of
+``core_clk`` by the top's two-flop synchronizer and reaches each pipe through
+registered stages. It must be low across at least two rising edges, and a
+shorter pulse may be lost. The top holds its own logic and the pipes' reset
+asserted for 16 cycles after ``core_rst_n`` rises at its synchronizer, then
+leaves reset once every ``core_rst_done`` is high. Sixteen cycles exceed the
+reset's trip to the pipes and the return of ``core_rst_done``, so a short or
+repeated pulse can never release the top against a stale ``core_rst_done``.
 
 Until the reset has come through these stages, a pipe's registers hold their
 power-up values. The assertions in the pipe's RTL, which only simulation
