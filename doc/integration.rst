@@ -194,7 +194,8 @@ for the chip's timing.
    * - ``core_rst_n``
      - at most one core period to the synchronizer, no hold check
      - the same
-     - asynchronous assertion (section 5)
+     - sampled by the synchronizer, low across two or more rising edges
+       (section 5)
    * - ``scan_in``, ``scan_en``, ``scan_out``
      - bounded by one shift period; ``scan_en`` held at 0
      - 40% of the period, 4,000 ps, at least 0 ps
@@ -387,10 +388,12 @@ With the derate, the views give Table 5.
 ==========================
 
 The core uses synchronous resets, so ``core_clk`` must run while
-``core_rst_n`` is low. ``trst_n`` resets the TAP alone, asynchronously, and
-the TAP's flops power up unknown, so the chip must hold ``trst_n`` low at
-power-up (or walk the TAP to Test-Logic-Reset with five ``tck`` cycles of
-``tms`` at 1). Until then ``scan_mode`` and ``mbist_mode`` are not known to be
+``core_rst_n`` is low. A two-flop synchronizer samples ``core_rst_n`` on the
+rising edge of ``core_clk``, so ``core_rst_n`` must stay low across at least
+two rising edges, and a shorter pulse may be lost. ``trst_n`` resets the TAP
+alone, asynchronously, and the TAP's flops power up unknown, so the chip must
+hold ``trst_n`` low at power-up (or walk the TAP to Test-Logic-Reset with five
+``tck`` cycles of ``tms`` at 1). Until then ``scan_mode`` and ``mbist_mode`` are not known to be
 0, and a ``mbist_mode`` at 1 keeps the lanes closed. Table 6 gives the
 sequence, from Tumen-MUP Engine Specification, sections 5.4 and 6.2, and
 Tumen-MUP Engine Interface, section 8, with the figures of run R15.
@@ -405,14 +408,17 @@ Tumen-MUP Engine Interface, section 8, with the figures of run R15.
    * - 1
      - ``trst_n`` and ``core_rst_n`` low, ``core_clk`` running. The TAP enters
        Test-Logic-Reset with IR = IDCODE, ``scan_mode`` and ``mbist_mode`` 0
-     - asynchronous
+     - asynchronous for the TAP, ``core_rst_n`` low across two or more
+       ``core_clk`` rising edges
    * - 2
      - ``rx*_ready`` and ``tx*_valid`` fall
      - within 8 cycles of ``core_rst_n`` falling
    * - 3
-     - ``trst_n`` rises. The TAP is independent of the core reset and may be
+     - ``trst_n`` rises while ``tck`` is stopped or ``tms`` is 1, because a
+       release near a rising edge of ``tck`` with ``tms`` at 0 can leave the
+       TAP out of step. The TAP is independent of the core reset and may be
        used at once
-     - any time
+     - any time under that condition
    * - 4
      - ``core_rst_n`` rises. Two synchronizer stages, 16 cycles of held reset,
        two registers to each pipe and one inside it, then the top leaves reset
@@ -465,8 +471,10 @@ Interface. Table 7 lists where.
 and ``rx*_side[63:56]`` is ignored. Configuration packets enter on any lane
 and their acknowledgment packets (status 0x20 in the sideband) leave on the
 same lane. Ingress must steer every session to the lane of the pipe that
-holds it, named in byte 1 of its session add command. The bench measured a
-lane latency of at most 14 cycles at peak load (bench ``workload``, run R15).
+holds it, named in byte 1 of its session add command. At the peak load with
+minimum-size IPv4 uplinks on every lane (one beat in and two out), the lane
+latency is at most [LAT_PEAK] cycles ([PEAK_RUN]). The project's workload
+(section 8.1) gives at most 14 cycles (bench ``workload``, run R15).
 
 7 Throughput
 ============
@@ -482,10 +490,11 @@ router needs either more engines (at 3.0 Tb/s an engine, 12.8 Tb/s needs
 five) or ingress that splits its traffic so that the engines carry at most
 6.0 Tb/s of mobile user-plane traffic, with every other packet passing around
 them. The 3.0 Tb/s counts output beats. A packet that gains a beat in
-translation owns the extra output slot, so at 64-byte uplink packets a lane
-accepts one packet every two cycles while it sends a beat every cycle. At that
-load the bench measured 99.22% of transmit beats per cycle (bench
-``workload``, run R15).
+translation owns the extra output slot, so at minimum-size IPv4 uplink
+packets a lane accepts one packet every two cycles while it sends a beat
+every cycle. At that load, with a table change every 32 cycles, the lanes
+send [RATE_PEAK] of transmit beats per cycle ([PEAK_RUN]). The project's
+workload (section 8.1) gives 99.22% (bench ``workload``, run R15).
 
 8 Power and supply
 ==================
@@ -493,12 +502,15 @@ load the bench measured 99.22% of transmit beats per cycle (bench
 8.1 Power
 ---------
 
-Table 8 gives sign-off's power at the TT corner, at the workload (64-byte
-packets on all four lanes, each one translated, a table change every 32
-cycles) and in all-macro MBIST. The figure key is ``power_mw`` in each report
-of run R15, with ``macro_power_mw`` beside it. The engine's workload figure
-is that of its whole run at commit 1b58a65, and its first run on the same
-build gave the same.
+Table 8 gives sign-off's power at the TT corner, at the workload and in
+all-macro MBIST. The workload carries 79-byte uplinks over IPv6 on lanes 0
+and 2 and 79-byte downlinks with an SRH to IPv6 peers on lanes 1 and 3, two
+beats in and two out, every packet translated, with a table change every 32
+cycles that rotates over the lanes (Tumen-MUP Engine Specification, section
+9). The figure key is ``power_mw`` in each report of run R15, with
+``macro_power_mw`` beside it. The engine's workload figure is that of its
+whole run at commit 1b58a65, and its first run on the same build gave the
+same.
 
 .. table:: Table 8. Power at TT, run R15
 
@@ -604,7 +616,7 @@ passes. Table 10 gives what the chip must still plan around.
      - the one-beat stream (60-byte downlink packets, a lookup every cycle)
        is not analysed for power or drop (Tumen-MUP Engine Design Review,
        section 2, finding L4)
-     - power and drop above cover the 64-byte workload and MBIST only
+     - power and drop above cover the 79-byte workload and MBIST only
    * - Mirrored engine
      - no mirrored copy analysed for drop
      - section 2.2

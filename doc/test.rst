@@ -119,7 +119,9 @@ flops of ``u_test_bus.u_mode_sync`` and drives every pipe and every macro
 collar. ``mbist_mode`` is 0 after a TAP reset and SCAN leaves it so. The
 sequence is:
 
-1. ``trst_n`` low, then high (or five cycles of TMS at 1).
+1. ``trst_n`` low, then high while ``tck`` is stopped or TMS is 1 (or five
+   cycles of TMS at 1). A release with ``tck`` running and TMS at 0 can leave
+   the TAP out of step.
 2. Load SCAN (Table 3). ``core_clk`` runs.
 3. Wait at least two ``core_clk`` cycles for the synchronizer; the
    gate-level scan run waits four.
@@ -216,6 +218,20 @@ capture mode of the constraints set it.
    * - TAP
      - parked
      - ``trst_n`` 1, TMS 0, ``tck`` stopped, TAP in Run-Test/Idle
+
+2.4 Leaving scan
+----------------
+
+Scan mode ends when another instruction is loaded or the TAP is reset. Loading
+SCAN and leaving it without a shift or capture keeps the engine's state,
+provided that the lanes carry no packet and no command while ``scan_mode``
+is 1. The lanes stay open in scan mode, but every table and shadow read
+returns a collar's bypass register, so a packet or command handled then sees
+wrong table words, and a corrected word of bypass data can be written back
+into a table. After any shift or capture, scan mode must be left and the
+core reset, with ``core_rst_n`` low across at least two ``core_clk`` rising
+edges after the last pattern, before traffic resumes. That reset sweeps every
+table (Tumen-MUP Engine Interface, section 8.1).
 
 3 Scan chains
 =============
