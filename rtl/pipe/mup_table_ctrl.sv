@@ -81,8 +81,13 @@ module mup_table_ctrl
   assign at_once       = ~entry_command & (operation != TW_SWEEP);
 
   // Source addresses
+  // The sweep clears them as well as the reset, because the sweep after
+  // MBIST comes without a reset.
   always_ff @(posedge clk) begin
-    if (command && (operation == TW_SOURCE)) begin
+    if (!rst_n || (command && (operation == TW_SWEEP))) begin
+      src_v6 <= '0;
+      src_v4 <= '0;
+    end else if (command && (operation == TW_SOURCE)) begin
       src_v6 <= tw_code[127:0];
       src_v4 <= tw_code[159:128];
     end

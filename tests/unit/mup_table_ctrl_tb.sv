@@ -217,6 +217,7 @@ module mup_table_ctrl_tb;
     repeat (2) @(negedge clk);
     check(!sweep && sweep_goes == 256, "sweep of 256 writes");
     check(!lanes_open, "closed after the sweep");
+    check(src_v6 == '0 && src_v4 == '0, "source addresses cleared by the sweep");
 
     // Test mode closes the lanes until the next open
     send(1'b1, command_word(TW_OPEN, 1'b0, 8'd0));
@@ -239,6 +240,19 @@ module mup_table_ctrl_tb;
 
     repeat (3) @(negedge clk);
     check(dones == commands, $sformatf("%0d completions for %0d commands", dones, commands));
+
+    // Reset clears the source addresses
+    send(1'b0, WORD2);
+    send(1'b0, WORD3);
+    send(1'b0, {32'h0, 32'h0a00_0001});
+    send(1'b1, command_word(TW_SOURCE, 1'b0, 8'd0));
+    check(src_v6 == {WORD3, WORD2} && src_v4 == 32'h0a00_0001, "source addresses before the reset");
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    check(src_v6 == '0 && src_v4 == '0, "source addresses cleared by the reset");
+    check(!lanes_open && !sweep && tw_target == '0, "closed and idle after the second reset");
     if (errors == 0) begin
       $display("BENCH PASS (%0d commands)", commands);
     end else begin
