@@ -75,6 +75,11 @@ module mup_lookup
   assign select_path = sweep | (tw_target == TARGET_PATH);
   assign path_write  = tw_go & select_path;
 
+  // Path row written on this edge, one bit for each row
+  logic [ROWS-1:0] rows_written_now;
+
+  assign rows_written_now = {ROWS{path_write}} & (ROWS'(1) << tw_index[ROW_BITS-1:0]);
+
   // ---------------------------------------------------------------------------
   // Lookup reads and the free signal
   // ---------------------------------------------------------------------------
@@ -105,12 +110,8 @@ module mup_lookup
   logic             s3_family_v4;
   logic [1:0]       s3_written;
   logic [1:0]       s3_written_now;
-  logic             s3_seen;
-  logic [5:0]       s3_seen_row;
-  logic             s3_multiple;
-  logic             s3_seen_next;
-  logic [5:0]       s3_seen_row_next;
-  logic             s3_multiple_next;
+  logic [ROWS-1:0]  s3_rows;
+  logic [ROWS-1:0]  s3_rows_next;
 
   // Request
   always_ff @(posedge clk) begin
@@ -137,22 +138,16 @@ module mup_lookup
     assign s3_written_now[w] = (s3_dir ? entry_write_down[w] : entry_write_up[w]) & (tw_index == s3_index[w]);
   end
 
-  // A path row write before the row is known is kept by its number, and a
-  // second row number makes the squash conservative.
-  assign s3_seen_next     = s3_seen | path_write;
-  assign s3_seen_row_next = s3_seen ? s3_seen_row : tw_index[ROW_BITS-1:0];
-  assign s3_multiple_next = s3_multiple | (path_write & s3_seen & (s3_seen_row != tw_index[ROW_BITS-1:0]));
+  // Path rows written before the packet's row is known
+  assign s3_rows_next = s3_rows | rows_written_now;
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      s3_written  <= '0;
-      s3_seen     <= 1'b0;
-      s3_multiple <= 1'b0;
+      s3_written <= '0;
+      s3_rows    <= '0;
     end else begin
-      s3_written  <= s3_written | s3_written_now;
-      s3_seen     <= s3_seen_next;
-      s3_seen_row <= s3_seen_row_next;
-      s3_multiple <= s3_multiple_next;
+      s3_written <= s3_written | s3_written_now;
+      s3_rows    <= s3_rows_next;
     end
   end
 
@@ -201,12 +196,8 @@ module mup_lookup
   logic             s4_family_v4;
   logic [1:0]       s4_written;
   logic [1:0]       s4_written_now;
-  logic             s4_seen;
-  logic [5:0]       s4_seen_row;
-  logic             s4_multiple;
-  logic             s4_seen_next;
-  logic [5:0]       s4_seen_row_next;
-  logic             s4_multiple_next;
+  logic [ROWS-1:0]  s4_rows;
+  logic [ROWS-1:0]  s4_rows_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,21 +222,15 @@ module mup_lookup
     assign s4_written_now[w] = (s4_dir ? entry_write_down[w] : entry_write_up[w]) & (tw_index == s4_index[w]);
   end
 
-  assign s4_seen_next     = s4_seen | path_write;
-  assign s4_seen_row_next = s4_seen ? s4_seen_row : tw_index[ROW_BITS-1:0];
-  assign s4_multiple_next = s4_multiple | (path_write & s4_seen & (s4_seen_row != tw_index[ROW_BITS-1:0]));
+  assign s4_rows_next = s4_rows | rows_written_now;
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      s4_written  <= s3_written | s3_written_now;
-      s4_seen     <= s3_seen_next;
-      s4_seen_row <= s3_seen_row_next;
-      s4_multiple <= s3_multiple_next;
+      s4_written <= s3_written | s3_written_now;
+      s4_rows    <= s3_rows_next;
     end else begin
-      s4_written  <= s4_written | s4_written_now;
-      s4_seen     <= s4_seen_next;
-      s4_seen_row <= s4_seen_row_next;
-      s4_multiple <= s4_multiple_next;
+      s4_written <= s4_written | s4_written_now;
+      s4_rows    <= s4_rows_next;
     end
   end
 
@@ -278,11 +263,7 @@ module mup_lookup
   logic [1:0]       s5_written;
   logic [1:0]       s5_written_now;
   logic [1:0]       s5_targeted;
-  logic             s5_seen;
-  logic [5:0]       s5_seen_row;
-  logic             s5_multiple;
-  logic             s5_row_written;
-  logic             s5_row_now;
+  logic [ROWS-1:0]  s5_rows;
   logic [127:0]     s5_word [2];
   logic [1:0]       s5_key_bad;
   logic [1:0]       s5_data_bad;
@@ -346,34 +327,33 @@ module mup_lookup
   assign s5_row = way_match[0] ? way_row[0] : way_row[1];
 
   // Path row writes while waiting
-  assign s5_row_now = path_write & (tw_index[ROW_BITS-1:0] == s5_row);
+  // Each way looks up its own row straight from the stage register, and the
+  // 64-to-1 mux feeds the mark register directly. The way select and the
+  // status change wait for stage 6, because the key compare fills stage 5.
+  logic [1:0] way_row_written;
+
+  for (genvar w = 0; w < 2; w++) begin : g_way_row
+    assign way_row_written[w] = s5_rows[way_row[w]];
+  end
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      s5_written     <= s4_written | s4_written_now;
-      s5_seen        <= s4_seen_next;
-      s5_seen_row    <= s4_seen_row_next;
-      s5_multiple    <= s4_multiple_next;
-      s5_row_written <= 1'b0;
+      s5_written <= s4_written | s4_written_now;
+      s5_rows    <= s4_rows_next;
     end else begin
-      s5_written     <= s5_written | s5_written_now;
-      s5_row_written <= s5_row_written | s5_row_now;
+      s5_written <= s5_written | s5_written_now;
+      s5_rows    <= s5_rows | rows_written_now;
     end
   end
 
   // Table status
-  logic       s5_squash;
   logic [7:0] s5_status;
-
-  assign s5_squash = s5_row_written | s5_multiple | (s5_seen & (s5_seen_row == s5_row));
 
   always_comb begin
     if (!s5_hit) begin
       s5_status = (|s5_key_bad) ? ST_ECC : ST_MISS;
     end else if (s5_data_bad[s5_way]) begin
       s5_status = ST_ECC;
-    end else if (s5_squash) begin
-      s5_status = ST_ROW_CHANGED;
     end else begin
       s5_status = ST_PASS;
     end
@@ -395,6 +375,9 @@ module mup_lookup
   logic [127:0] s6_key;
   logic         s6_family_v4;
   logic [7:0]   s6_status;
+  logic         s6_way;
+  logic [1:0]   s6_marked;
+  logic [7:0]   s6_table_status;
   logic [31:0]  s6_other_id;
   logic [5:0]   s6_qfi;
   logic [5:0]   s6_row;
@@ -415,11 +398,16 @@ module mup_lookup
       s6_key       <= s5_key;
       s6_family_v4 <= s5_family_v4;
       s6_status    <= s5_status;
+      s6_way       <= s5_way;
+      s6_marked    <= way_row_written;
       s6_other_id  <= way_other_id[s5_way];
       s6_qfi       <= way_qfi[s5_way];
       s6_row       <= s5_row;
     end
   end
+
+  // Row mark
+  assign s6_table_status = ((s6_status == ST_PASS) && s6_marked[s6_way]) ? ST_ROW_CHANGED : s6_status;
 
   assign s6_row_now = path_write & (tw_index[ROW_BITS-1:0] == s6_row);
 
@@ -503,7 +491,7 @@ module mup_lookup
       s7_dir       <= s6_dir;
       s7_key       <= s6_key;
       s7_family_v4 <= s6_family_v4;
-      s7_status    <= s6_status;
+      s7_status    <= s6_table_status;
       lr_other_id  <= s6_other_id;
       lr_qfi       <= s6_qfi;
       s7_row       <= s6_row;

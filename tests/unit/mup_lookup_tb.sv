@@ -485,6 +485,63 @@ module mup_lookup_tb;
       drain();
     end
 
+    // Path row squash by row: a packet of row 19 held across writes of rows
+    // 51 and 59 keeps its row, and one held across a write of row 19 among
+    // them is marked. Way 0 and way 1, held in each of stages 3, 4 and 5.
+    row = row_word(path_row(PEER_C, LOCATOR_B, FUNCTION, 1'b0));
+    write_row(6'd19, row);
+    write_row(6'd51, row_word(path_row(PEER_A, LOCATOR_A, FUNCTION, 1'b0)));
+    write_row(6'd59, row_word(path_row(PEER_B, LOCATOR_B, FUNCTION, 1'b1)));
+    write_entry(1'b0, 1'b0, 8'd90, entry_word(entry(TEID, 16'hAAAA, 6'd19, 32'hF1, 6'd8)));
+    write_entry(1'b0, 1'b1, 8'd92, entry_word(entry(TEID, 16'hBBBB, 6'd19, 32'hF2, 6'd9)));
+    for (int own = 0; own < 2; own++) begin
+      for (int way = 0; way < 2; way++) begin
+        for (int wait_cycles = 0; wait_cycles < 3; wait_cycles++) begin
+          request(1'b0, 8'd11, 8'd21, TEID, 16'h4444, PEER_B, '0, 1'b0,
+                  hit(ST_UPLINK, 32'hA2, 6'd2, PEER_B, LOCATOR_B, FUNCTION));
+          if (way == 0) begin
+            request(1'b0, 8'd90, 8'd91, TEID, 16'hAAAA, PEER_C, '0, 1'b0,
+                    own ? miss(ST_ROW_CHANGED) : hit(ST_UPLINK, 32'hF1, 6'd8, PEER_C, LOCATOR_B, FUNCTION));
+          end else begin
+            request(1'b0, 8'd93, 8'd92, TEID, 16'hBBBB, PEER_C, '0, 1'b0,
+                    own ? miss(ST_ROW_CHANGED) : hit(ST_UPLINK, 32'hF2, 6'd9, PEER_C, LOCATOR_B, FUNCTION));
+          end
+          repeat (wait_cycles) @(negedge clk);
+          stall = 1'b1;
+          write_row(6'd51, row_word(path_row(PEER_A, LOCATOR_A, FUNCTION, 1'b0)));
+          if (own) begin
+            write_row(6'd19, row);
+          end
+          write_row(6'd59, row_word(path_row(PEER_B, LOCATOR_B, FUNCTION, 1'b1)));
+          repeat (2) @(negedge clk);
+          stall = 1'b0;
+          drain();
+        end
+      end
+    end
+
+    // A write of its own row in stage 3 stays with the packet into stage 4,
+    // and writes of other rows in both stages leave it unmarked
+    request(1'b0, 8'd90, 8'd91, TEID, 16'hAAAA, PEER_C, '0, 1'b0, miss(ST_ROW_CHANGED));
+    stall = 1'b1;
+    write_row(6'd19, row);
+    stall = 1'b0;
+    @(negedge clk);
+    stall = 1'b1;
+    write_row(6'd51, row_word(path_row(PEER_A, LOCATOR_A, FUNCTION, 1'b0)));
+    stall = 1'b0;
+    drain();
+    request(1'b0, 8'd90, 8'd91, TEID, 16'hAAAA, PEER_C, '0, 1'b0,
+            hit(ST_UPLINK, 32'hF1, 6'd8, PEER_C, LOCATOR_B, FUNCTION));
+    stall = 1'b1;
+    write_row(6'd59, row_word(path_row(PEER_B, LOCATOR_B, FUNCTION, 1'b1)));
+    stall = 1'b0;
+    @(negedge clk);
+    stall = 1'b1;
+    write_row(6'd51, row_word(path_row(PEER_A, LOCATOR_A, FUNCTION, 1'b0)));
+    stall = 1'b0;
+    drain();
+
     // Random stalls over a mixed stream
     for (int i = 0; i < 60; i++) begin
       case (i % 3)
