@@ -88,7 +88,14 @@
       "+test=families",
       "+test=tap",
       "+test=inflight",
-      "+test=writeback_queue"
+      "+test=writeback_queue",
+      "+test=stray_beat",
+      "+test=config_short",
+      "+test=source_reset",
+      "+test=mbist_abort",
+      "+test=ack_behind_packet",
+      "+test=row_write_mark",
+      "+test=mbist_held"
     ],
     "timescale": "1ns/1ps",
     "defines": ["MUP_CHECKS"]

@@ -8,7 +8,9 @@ BENCH_DIR    := build/bench
 BENCH_SEED   ?= 1
 BENCH_PERIOD ?= 0.678
 BENCH_RUNS   := workload mbist mbist_fault resets config ecc backpressure onebeat \
-                families tap inflight writeback_queue command_ready
+                families tap inflight writeback_queue command_ready \
+                stray_beat config_short source_reset mbist_abort ack_behind_packet \
+                row_write_mark mbist_held
 BENCH_MISSES :=
 VERILATOR    ?= verilator
 

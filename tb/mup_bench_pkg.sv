@@ -64,6 +64,11 @@ package mup_bench_pkg;
     logic [7:0]  also_pass[$];       // extra accepted outcomes: unchanged with these statuses
     int          ready_allowance = -1;  // rx_ready low cycles allowed to its acknowledgment, or -1
     bit          latency_check = 1;
+    bit          headless;           // first beat without sop, nothing may leave for it
+    bit          endless;            // last beat without eop
+    bit          cut;                // command cut short by the frame's end, refused with 5
+    bit          ack_bound = 1;      // acknowledgment held to the idle sequencer's bound
+    octets_t     tail;               // empty bytes of the last beat, junk beyond
     string       label;
     bench_expect expectation;        // set when its head is taken
     longint      last_accept;
@@ -112,6 +117,7 @@ package mup_bench_pkg;
     int       serial;
     longint   accept_cycle;
     bit       alone;               // no other command outstanding when taken
+    bit       cut;
     int       ready_allowance;
     longint   ready_low_at_accept;
     longint   rx_beats_at_accept;
@@ -256,6 +262,18 @@ package mup_bench_pkg;
     return c;
   endfunction
 
+  // A command as a lane takes it from a frame that ends after count of its
+  // bytes, every later byte read as zero
+  function automatic command_t cut_command(command_t c, int count);
+    logic [$bits(command_t)-1:0] keep;
+    if (count <= 0)
+      return '0;
+    keep = '1;
+    if (count < $bits(command_t) / 8)
+      keep = ~(keep >> (8 * count));
+    return c & keep;
+  endfunction
+
   // ===========================================================================
   // Bench environment: scoreboard, frames, sessions and traffic
   // ===========================================================================
@@ -324,7 +342,8 @@ package mup_bench_pkg;
         c.want_status  = f.want_status;
         c.serial       = f.serial;
         c.accept_cycle = edge_cycle;
-        c.alone        = 1;
+        c.alone        = f.ack_bound;
+        c.cut          = f.cut;
         c.ready_allowance     = f.ready_allowance;
         c.ready_low_at_accept = lanes[l].ready_low;
         c.rx_beats_at_accept  = lanes[l].rx_beats;
@@ -459,7 +478,7 @@ package mup_bench_pkg;
           return;
         end
         c      = ln.commands.pop_front();
-        result = model.execute(c.command, 1);
+        result = c.cut ? SQ_BAD : model.execute(c.command, 1);
         if (c.want_status >= 0 && int'(result) != c.want_status)
           fail($sformatf("lane %0d: model gives status %0d for command %0d, test intends %0d",
                          l, result, c.serial, c.want_status));
@@ -578,6 +597,36 @@ package mup_bench_pkg;
       f.want_status     = want;
       f.ready_allowance = ready_allowance;
       lanes[l].push(f);
+    endfunction
+
+    // A configuration frame cut to length bytes, the rest of its command in
+    // the empty bytes of the beat
+    function void send_cut_command(int l, command_t c, int tci, int length);
+      bench_frame f;
+      octets_t    whole;
+      whole         = config_frame(tci, c);
+      f             = data_frame(slice(whole, 0, length),
+                                 $sformatf("command op %0d cut to %0d bytes", c.op, length));
+      f.tail        = slice(whole, length, 64);
+      f.is_command  = 1;
+      f.cut         = 1;
+      f.command     = cut_command(c, length - l3(tci) - 2);
+      f.want_status = SQ_BAD;
+      lanes[l].push(f);
+    endfunction
+
+    // Beats without sop outside a packet, or one full beat without eop
+    function bench_frame stray_frame(int length, bit with_eop);
+      bench_frame f;
+      octets_t    data;
+      if (!with_eop)
+        length = 64;
+      for (int i = 0; i < length; i++)
+        data.push_back(random.next());
+      f          = data_frame(data, $sformatf("stray %0d bytes", length));
+      f.headless = 1;
+      f.endless  = !with_eop;
+      return f;
     endfunction
 
     function logic [15:0] tag();

@@ -21,6 +21,8 @@ module mup_engine_tb;
   localparam int  RESET_OPEN      = 2500;    // core reset end to open lanes
   localparam int  DRAIN_TIMEOUT   = 6000;
   localparam int  MARCH_CYCLES    = 20600;   // start taken to done
+  localparam int  MARCH_LENGTH    = 20480;   // operations of one march
+  localparam int  POLL_SPAN       = 1500;    // done rising to a poll that reads it
   localparam int  MBIST_BITS      = 4 + MACRO_COUNT;
   localparam int  MODE_CLOSE      = 16;      // mode update to every lane closed
   localparam int  WINDOW_CYCLES   = 2048;
@@ -256,14 +258,17 @@ module mup_engine_tb;
     end
     rx_valid[l] = ln.presenting;
     if (ln.presenting) begin
-      rx_sop[l]  = (ln.beat == 0);
-      rx_eop[l]  = (ln.beat == ln.current.beats() - 1);
+      rx_sop[l]  = (ln.beat == 0) && !ln.current.headless;
+      rx_eop[l]  = (ln.beat == ln.current.beats() - 1) && !ln.current.endless;
       rx_mty[l]  = ln.current.beat_mty(ln.beat);
       rx_data[l] = ln.current.beat_data(ln.beat);
       rx_side[l] = (ln.beat == 0) ? ln.current.side : 64'h0;
       // empty bytes carry junk, which the engine must ignore
-      for (int i = 64 - int'(rx_mty[l]); i < 64 && rx_eop[l]; i++)
-        rx_data[l][511 - 8 * i -: 8] = 8'hE5;
+      for (int i = 64 - int'(rx_mty[l]); i < 64 && rx_eop[l]; i++) begin
+        int k;
+        k = i - (64 - int'(rx_mty[l]));
+        rx_data[l][511 - 8 * i -: 8] = (k < ln.current.tail.size()) ? ln.current.tail[k] : 8'hE5;
+      end
     end else begin
       rx_sop[l]  = 1'b0;
       rx_eop[l]  = 1'b0;
@@ -301,7 +306,7 @@ module mup_engine_tb;
         env.port_fail(l, "tx_valid high while the engine is in reset");
     end
     if (ln.presenting && rx_ready[l] === 1'b1) begin
-      if (ln.beat == 0)
+      if (ln.beat == 0 && !ln.current.headless)
         env.accept_head(l, ln.current, edge_cycle);
       else if (edge_cycle != ln.current.last_accept + 1 && ln.current.expectation != null)
         ln.current.expectation.input_gap = 1;
@@ -2491,6 +2496,525 @@ module mup_engine_tb;
   endtask
 
   // ===========================================================================
+  // Run: stray_beat
+  // ===========================================================================
+
+  // Core reset held for low_cycles. Each sender goes on with the packet that
+  // the reset cut, so the rest of a lane's open packet is offered again
+  // without sop, and the lane takes it once it opens.
+  task automatic core_reset_pulse(int low_cycles);
+    bench_frame rest[LANE_COUNT];
+    core_rst_n   = 1'b0;
+    env.checking = 0;
+    mup_fault_pkg::fill_count++;
+    wait_cycles(RESET_REACH);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      bench_lane ln;
+      ln      = env.lanes[l];
+      rest[l] = null;
+      if (ln.current != null && ln.beat > 0) begin
+        rest[l]          = env.data_frame(slice(ln.current.data, 64 * ln.beat, ln.current.data.size()),
+                                          $sformatf("rest of a packet cut at beat %0d", ln.beat));
+        rest[l].headless = 1;
+        rest[l].endless  = ln.current.endless;
+        rest[l].tail     = ln.current.tail;
+      end
+      ln.clear();
+      if (rest[l] != null)
+        env.send(l, rest[l]);
+    end
+    env.model.clear();
+    env.model.clear_sources();
+    env.release_reservations();
+    env.sessions.delete();
+    env.checking     = 1;
+    env.ports_closed = 1;
+    wait_cycles(low_cycles - RESET_REACH - 1);
+    release_core_reset();
+    wait_until_first_open("core reset", RESET_OPEN);
+  endtask
+
+  // A beat without sop while no packet is open is dropped, with or without
+  // eop, and the next frame leaves as usual. So are the beats of a packet cut
+  // by a core reset that its sender goes on with.
+  task automatic run_stray_beat();
+    bench_frame f;
+    start_engine();
+
+    // stray beats between one-beat frames, 20 cycles apart
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int l = 0; l < LANE_COUNT; l++)
+        env.send(l, env.data_frame(env.pass_bytes(64, 16'h0806), "frame before stray beats"));
+      wait_cycles(20);
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        case (trial)
+          0: f = env.stray_frame(env.random.range(1, 64), 1);
+          1: f = env.stray_frame(64, 0);
+          2: f = env.stray_frame(env.random.range(129, 192), 1);
+          default: begin
+            f       = env.stray_frame(64, 1);
+            f.data  = config_frame(-1, source_command(32'h0A00_0001 + 32'(l),
+                                                      {16'h2001, 16'h0db8, 16'h00ee, 80'(l)}, env.tag()));
+            f.label = "stray beat holding a command";
+          end
+        endcase
+        env.send(l, f);
+      end
+      wait_cycles(20);
+      for (int l = 0; l < LANE_COUNT; l++)
+        env.send(l, env.data_frame(env.pass_bytes(64, 16'h0806), "frame after stray beats"));
+      wait_idle("stray beats");
+    end
+
+    // a core reset cuts a packet on every lane, and each sender goes on with it
+    for (int l = 0; l < LANE_COUNT; l++)
+      env.send(l, env.data_frame(env.pass_bytes(env.random.range(700, 1000), 16'h0806),
+                                 "packet cut by a core reset"));
+    while (env.lanes[0].beat < 3)
+      @(negedge core_clk);
+    env.note("stray_beat: core reset inside packets");
+    core_reset_pulse(20);
+    for (int l = 0; l < LANE_COUNT; l++)
+      env.send(l, env.data_frame(env.pass_bytes(env.random.range(60, 200), 16'h0806),
+                                 "frame after the rest of a cut packet"));
+    wait_idle("rest of packets cut by a core reset");
+  endtask
+
+  // ===========================================================================
+  // Run: config_short
+  // ===========================================================================
+
+  // Uplink and downlink frames of both peer families in every pipe, which
+  // carry both source addresses
+  task automatic source_traffic(string what);
+    bench_session s4;
+    bench_session s6;
+    for (int p = 0; p < PIPE_COUNT; p++) begin
+      s4 = env.pick_session(p, 1);
+      s6 = env.pick_session(p, 0);
+      env.send(first_lane(p), env.uplink_for(s4, -1, 0, 30, 0));
+      env.send(first_lane(p), env.downlink_for(s4, -1, 1, 30, 0));
+      env.send(first_lane(p), env.downlink_for(s6, -1, 0, 30, 1));
+    end
+    wait_idle(what);
+  endtask
+
+  // A configuration frame that ends before the last command byte is
+  // refused with status 5 and writes nothing. Its acknowledgment carries the
+  // operation and tag bytes received, zero past the frame's end. A frame
+  // whose EtherType reaches into the empty bytes is not a configuration
+  // frame and passes unchanged. The empty bytes hold a whole source write.
+  task automatic run_config_short();
+    command_t   c;
+    bench_frame f;
+    octets_t    whole;
+    int         lengths[$];
+    int         lane;
+    start_engine();
+    base_config(2);
+    source_traffic("sources before short frames");
+
+    // cut inside the command, the tag, the operation
+    c    = source_command(32'h0A0B_0C0D, {16'h2001, 16'h0db8, 16'hdead, 80'h5}, 16'h0BAD);
+    lane = 0;
+    for (int tag_on = 0; tag_on < 2; tag_on++) begin
+      int tci;
+      int o;
+      tci     = tag_on ? env.random.below(4096) : -1;
+      o       = env.l3(tci);
+      lengths = '{o + 26, o + 45, o + 5, o + 3, o + 2, o};
+      lengths.insert(1, o + 27 + env.random.below(18));
+      foreach (lengths[i]) begin
+        env.send_cut_command(lane, c, tci, lengths[i]);
+        lane = (lane + 1) % LANE_COUNT;
+      end
+    end
+    wait_idle("configuration frames cut short");
+    source_traffic("sources after short configuration frames");
+
+    // EtherType 0x88B5 partly or wholly in the empty bytes
+    c       = source_command(32'h0A0B_0C0E, {16'h2001, 16'h0db8, 16'hbeef, 80'h6}, env.tag());
+    whole   = config_frame(-1, c);
+    f       = env.data_frame(slice(whole, 0, 13), "13 bytes, 0xB5 in the empty bytes");
+    f.tail  = slice(whole, 13, 64);
+    env.send(0, f);
+    whole   = config_frame(env.random.below(4096), c);
+    lengths = '{14, 16, 17};
+    foreach (lengths[i]) begin
+      f      = env.data_frame(slice(whole, 0, lengths[i]),
+                              $sformatf("tagged, %0d bytes, EtherType in the empty bytes", lengths[i]));
+      f.tail = slice(whole, lengths[i], 64);
+      env.send(i + 1, f);
+    end
+    wait_idle("EtherType in the empty bytes");
+    source_traffic("sources after frames with the EtherType in the empty bytes");
+  endtask
+
+  // ===========================================================================
+  // Run: source_reset
+  // ===========================================================================
+
+  // Path row with an IPv4 peer and one session on it, then its packets,
+  // which carry both source addresses
+  task automatic row_and_session(int row);
+    bench_session s;
+    env.plan_row(row, 1);
+    env.send_command(0, env.row_command(row), SQ_OK);
+    wait_idle("path row");
+    s = env.plan_session(env.random.below(PIPE_COUNT), row);
+    env.sessions.push_back(s);
+    env.send_command(1, add_command(s, env.tag()), SQ_OK);
+    wait_idle("session");
+    env.send(first_lane(s.pipe), env.downlink_for(s, -1, 0, 30, 0));
+    env.send(first_lane(s.pipe), env.downlink_for(s, -1, 1, 30, 1));
+    env.send(first_lane(s.pipe), env.uplink_for(s, -1, 0, 30, 0));
+    wait_idle("packets of the session");
+  endtask
+
+  // Polls with mode 1 from poll_from cycles after the start until done
+  // reads 1, which must come no earlier than earliest and by latest
+  task automatic wait_march_done(string what, longint start, int poll_from, int earliest,
+                                 int latest, output logic [MBIST_BITS-1:0] status);
+    while (cycle - start < poll_from)
+      @(negedge core_clk);
+    do begin
+      mbist_access(1, 0, status);
+      if (status[2] !== 1'b1 && status[1] !== 1'b1)
+        env.fail($sformatf("%s: start reads 0 %0d cycles after the start, march not done",
+                           what, tap_capture_cycle - start));
+    end while (status[2] !== 1'b1 && tap_capture_cycle - start < latest);
+    if (status[2] !== 1'b1)
+      env.fail($sformatf("%s: done still 0 %0d cycles after the start", what,
+                         tap_capture_cycle - start));
+    else if (tap_capture_cycle - start < earliest)
+      env.fail($sformatf("%s: done read 1 %0d cycles after the start, before a march of %0d operations",
+                         what, tap_capture_cycle - start, MARCH_LENGTH));
+    else if (status[1:0] !== 2'b01)
+      env.fail($sformatf("%s: status %b once done", what, status[3:0]));
+    if (fail_bits(status) !== '0)
+      env.fail($sformatf("%s: fail bits %06x on fault-free macros", what, fail_bits(status)));
+    env.note($sformatf("%s: done seen %0d cycles after the start", what, tap_capture_cycle - start));
+  endtask
+
+  // Both source addresses are 0 after a core reset and after MBIST
+  task automatic run_source_reset();
+    logic [MBIST_BITS-1:0] status;
+    longint                start;
+    start_engine();
+
+    // core reset
+    env.send_command(0, source_command(32'hC633_6405, {16'h2001, 16'h0db8, 16'h00a5, 80'h7}, env.tag()),
+                     SQ_OK);
+    wait_idle("source write before a core reset");
+    env.note("source_reset: core reset");
+    core_reset_pulse(20);
+    row_and_session(9);
+
+    // MBIST, then mode 0
+    env.send_command(2, source_command(32'hC633_6406, {16'h2001, 16'h0db8, 16'h00a6, 80'h8}, env.tag()),
+                     SQ_OK);
+    wait_idle("source write before MBIST");
+    tap_instruction(IR_MBIST);
+    mbist_access(1, 1, status);
+    start = tap_update_cycle;
+    close_after_mode("source_reset MBIST", start);
+    wait_march_done("source_reset MBIST", start, MARCH_CYCLES - 1100, 0, MARCH_CYCLES + POLL_SPAN,
+                    status);
+    mbist_access(0, 0, status);
+    env.model.clear();
+    env.model.clear_sources();
+    env.release_reservations();
+    env.sessions.delete();
+    wait_until_first_open("MBIST end", OPEN_TIMEOUT);
+    row_and_session(17);
+  endtask
+
+  // ===========================================================================
+  // Run: mbist_abort
+  // ===========================================================================
+
+  // Mode 0 ends a march at once: once the lanes reopen, start reads 0 and a
+  // new start runs a whole march
+  task automatic run_mbist_abort();
+    logic [63:0]           captured;
+    logic [MBIST_BITS-1:0] status;
+    longint                start;
+    int                    abort_after;
+    start_engine();
+    tap_instruction(IR_MBIST);
+    mbist_access(0, 0, status);
+    check_idle_status(status, "before the march");
+
+    // March ended by mode 0. A register scan takes about 1,000 cycles, so
+    // the abort comes 1,300 cycles or more after the start, and its capture
+    // 200 cycles after the start, when the march runs.
+    mbist_access(1, 1, status);
+    start = tap_update_cycle;
+    close_after_mode("mbist_abort first march", start);
+    abort_after = env.random.range(1300, 1500);
+    wait_cycles(200);
+    tap_shift(0, MBIST_BITS, 64'b00, 0, captured);
+    while (cycle - start < abort_after)
+      @(negedge core_clk);
+    tap_update();
+    status = captured[MBIST_BITS-1:0];
+    if (status[1:0] !== 2'b11)
+      env.fail($sformatf("mbist_abort: status %b with the march running, want mode and start 1",
+                         status[3:0]));
+    env.note($sformatf("mbist_abort: mode 0 %0d cycles after the start", tap_update_cycle - start));
+    env.model.clear();
+    env.model.clear_sources();
+    wait_until_first_open("MBIST abort", OPEN_TIMEOUT);
+    mbist_access(0, 0, status);
+    if (status[1] !== 1'b0 || status[0] !== 1'b0 || status[3] !== 1'b0)
+      env.fail($sformatf("mbist_abort: status %b after the lanes reopened, want start, mode and reset 0",
+                         status[3:0]));
+
+    // a new start runs a whole march
+    mbist_access(1, 1, status);
+    start = tap_update_cycle;
+    close_after_mode("mbist_abort second march", start);
+    wait_march_done("mbist_abort second march", start, 15000, MARCH_LENGTH, MARCH_CYCLES + POLL_SPAN,
+                    status);
+    mbist_access(0, 0, status);
+    env.model.clear();
+    wait_until_first_open("MBIST end", OPEN_TIMEOUT);
+    base_config(1);
+    env.traffic(5);
+    wait_cycles(100);
+    env.traffic(0);
+    wait_idle("traffic after MBIST");
+  endtask
+
+  // ===========================================================================
+  // Run: ack_behind_packet
+  // ===========================================================================
+
+  // A one-beat source write, then a long packet of class other offered on
+  // every cycle: the lane takes one beat a cycle through the whole packet.
+  // The acknowledgment then waits for the slot after the packet, longer than
+  // the idle sequencer's bound.
+  task automatic run_ack_behind_packet();
+    bench_frame long_packet;
+    int         lengths[$];
+    int         lane;
+    longint     cycles;
+    start_engine();
+    env.gapless = 1;
+    lengths = '{9000, 4000};
+    lengths.push_back(env.random.range(4001, 8999));
+    foreach (lengths[i]) begin
+      lane = i % LANE_COUNT;
+      env.send_command(lane, source_command(32'hC633_6400 + 32'(i), {16'h2001, 16'h0db8, 16'h00c0, 80'(i)},
+                                            env.tag()), SQ_OK);
+      env.lanes[lane].send_queue[$].ack_bound = 0;
+      long_packet = env.data_frame(env.pass_bytes(lengths[i], 16'h0806),
+                                   $sformatf("%0d bytes behind a command", lengths[i]));
+      env.send(lane, long_packet);
+      wait_idle("long packet behind a command");
+      if (long_packet.expectation == null) begin
+        env.fail("ack_behind_packet: long packet not taken");
+        continue;
+      end
+      cycles = long_packet.last_accept - long_packet.expectation.accept_cycle + 1;
+      if (cycles != long_packet.beats())
+        env.fail($sformatf("ack_behind_packet: %0d beats of a %0d-byte packet took %0d cycles behind a command",
+                           long_packet.beats(), lengths[i], cycles));
+      else
+        env.note($sformatf("ack_behind_packet: %0d beats of a %0d-byte packet in %0d cycles",
+                           long_packet.beats(), lengths[i], cycles));
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: row_write_mark
+  // ===========================================================================
+
+  function automatic bench_frame session_frame(bench_session s);
+    case (env.random.below(3))
+      0:       return env.uplink_for(s, -1, !s.peer_v4, env.random.range(1, 100), env.random.chance(50));
+      1:       return env.downlink_for(s, -1, 1, env.random.range(1, 100), env.random.chance(50));
+      default: return env.downlink_for(s, -1, 0, env.random.range(1, 100), env.random.chance(50));
+    endcase
+  endfunction
+
+  // Sixteen sessions of pipe 0 on rows 3 to 43 stream on lane 0 under
+  // bursts of tx0_ready low, while lane 2 rewrites rows 51 and 59, which no
+  // session names. A write marks only packets of its own row, so every
+  // packet leaves translated.
+  task automatic run_row_write_mark();
+    localparam int ROWS_UNUSED[2] = '{51, 59};
+    command_t     list[$];
+    int           want[$];
+    bench_session group[$];
+    int           writes;
+    start_engine();
+
+    // rows 3, 11, ..., 59 and sixteen sessions on rows 3 to 43
+    list.push_back(source_command(32'hC633_6401, {16'h2001, 16'h0db8, 16'h00aa, 80'h1}, env.tag()));
+    want.push_back(SQ_OK);
+    for (int r = 3; r < PATH_ROWS; r += 8) begin
+      env.plan_row(r, (r / 8) % 2);
+      list.push_back(env.row_command(r));
+      want.push_back(SQ_OK);
+    end
+    run_commands(list, want);
+    list.delete();
+    want.delete();
+    for (int k = 0; k < 16; k++) begin
+      group.push_back(env.plan_session(0, 3 + 8 * (k % 6)));
+      list.push_back(add_command(group[k], env.tag()));
+      want.push_back(SQ_OK);
+    end
+    run_commands(list, want);
+    env.sessions = group;
+
+    // bursts of tx0_ready low, with writes of rows 51 and 59 sent so that
+    // both reach the table while the lane is stalled
+    writes = 0;
+    for (int burst = 0; burst < 40; burst++) begin
+      int high;
+      int low;
+      int send_at;
+      high    = env.random.range(30, 60);
+      low     = env.random.range(5, 80);
+      send_at = high + env.random.range(-30, low / 2);
+      env.lanes[0].ready_mode = 0;
+      for (int t = 0; t < high + low; t++) begin
+        if (t == high)
+          env.lanes[0].ready_mode = 2;
+        if (t == send_at)
+          foreach (ROWS_UNUSED[i]) begin
+            env.plan_row(ROWS_UNUSED[i], env.random.chance(50));
+            env.send_command(2, env.row_command(ROWS_UNUSED[i]), SQ_OK);
+            writes++;
+          end
+        while (env.lanes[0].send_queue.size() < 2)
+          env.send(0, session_frame(group[env.random.below(group.size())]));
+        @(negedge core_clk);
+      end
+    end
+    env.lanes[0].ready_mode = 0;
+    wait_idle("stream across writes of other rows");
+    env.note($sformatf("row_write_mark: %0d packets, %0d row writes, %0d marked 0x15",
+                       env.lanes[0].packets_out, writes, env.lanes[0].status_count[ST_ROW_NEW]));
+  endtask
+
+  // ===========================================================================
+  // Run: mbist_held
+  // ===========================================================================
+
+  // Waits until the lane has kept rx_ready low for 64 cycles, then the
+  // sender withdraws every frame that the lane has not begun to take
+  task automatic lane_stop(int l);
+    bench_lane ln;
+    int        quiet;
+    ln    = env.lanes[l];
+    quiet = 0;
+    while (quiet < 64) begin
+      @(negedge core_clk);
+      quiet = (rx_ready[l] === 1'b1) ? 0 : quiet + 1;
+    end
+    ln.send_queue.delete();
+    if (ln.current != null && ln.beat == 0) begin
+      ln.current    = null;
+      ln.presenting = 0;
+    end
+  endtask
+
+  // Packets that lane 0 holds under tx0_ready low when MBIST starts leave
+  // translated once tx0_ready returns, and the march runs after them
+  task automatic run_mbist_held();
+    localparam int         HELD = 3000;   // mode update to tx0_ready high
+    command_t              list[$];
+    int                    want[$];
+    bench_session          s;
+    logic [MBIST_BITS-1:0] status;
+    longint                start;
+    longint                taken;
+    int                    lead;
+    bench_lane             ln;
+    start_engine();
+    tap_instruction(IR_MBIST);
+    ln = env.lanes[0];
+
+    // one session
+    env.plan_row(6, 1);
+    list.push_back(source_command(32'hC633_6401, {16'h2001, 16'h0db8, 16'h00aa, 80'h1}, env.tag()));
+    want.push_back(SQ_OK);
+    list.push_back(env.row_command(6));
+    want.push_back(SQ_OK);
+    run_commands(list, want);
+    s = env.plan_session(0, 6);
+    env.sessions.push_back(s);
+    env.send_command(1, add_command(s, env.tag()), SQ_OK);
+    wait_idle("session");
+
+    // Pass frames of the same beat counts first find whether a one-beat frame
+    // must go ahead of the two-beat packets for the lane to stop between
+    // packets, holding none in part. The tx0_ready that returns after each
+    // trial lets a packet cut there finish.
+    lead = -1;
+    for (int n = 0; n < 2 && lead < 0; n++) begin
+      ln.ready_mode = 2;
+      if (n == 1)
+        env.send(0, env.data_frame(env.pass_bytes(64, 16'h0806), "one-beat frame ahead"));
+      for (int k = 0; k < 24; k++)
+        env.send(0, env.data_frame(env.pass_bytes(128, 16'h0806), "two-beat trial frame"));
+      lane_stop(0);
+      if (ln.current == null)
+        lead = n;
+      ln.ready_mode = 0;
+      wait_idle("trial of the lane's stop");
+    end
+    if (lead < 0)
+      env.fail("mbist_held: lane 0 stops inside a two-beat packet with and without a frame ahead");
+
+    // 24 two-beat packets against tx0_ready low, until the lane stops
+    ln.ready_mode = 2;
+    taken = ln.rx_beats;
+    if (lead == 1)
+      env.send(0, env.data_frame(env.pass_bytes(64, 16'h0806), "one-beat frame ahead"));
+    for (int k = 0; k < 24; k++)
+      if (k % 2 == 0)
+        env.send(0, env.uplink_for(s, -1, 0, 20, 0));
+      else
+        env.send(0, env.downlink_for(s, -1, 1, 10, 0));
+    lane_stop(0);
+    env.note($sformatf("mbist_held: lane 0 holds %0d packets, %0d beats", ln.expected.size(),
+                       ln.rx_beats - taken));
+    if (ln.current != null && ln.beat != 0)
+      env.fail($sformatf("mbist_held: lane 0 stopped inside a packet, at beat %0d", ln.beat));
+
+    // MBIST starts, and tx0_ready returns HELD cycles later. Acknowledgments
+    // and held packets may leave on closed lanes, so tx_valid stays free.
+    mbist_access(1, 1, status);
+    start = tap_update_cycle;
+    while (!all_closed() && cycle - start < 64)
+      @(negedge core_clk);
+    if (cycle - start > MODE_CLOSE)
+      env.fail($sformatf("mbist_held: lanes closed %0d cycles after the mode rose", cycle - start));
+    while (cycle - start < HELD)
+      @(negedge core_clk);
+    ln.ready_mode = 0;
+    while (ln.expected.size() != 0 && cycle - start < HELD + 500)
+      @(negedge core_clk);
+    if (ln.expected.size() != 0)
+      env.fail($sformatf("mbist_held: %0d held packets still in lane 0 500 cycles after tx0_ready rose",
+                         ln.expected.size()));
+    wait_march_done("mbist_held", start, HELD + MARCH_CYCLES - 1100, 0, HELD + MARCH_CYCLES + POLL_SPAN,
+                    status);
+
+    // mode 0: sweep and open
+    mbist_access(0, 0, status);
+    env.model.clear();
+    env.model.clear_sources();
+    env.release_reservations();
+    env.sessions.delete();
+    wait_until_first_open("MBIST end", OPEN_TIMEOUT);
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -2500,7 +3024,8 @@ module mup_engine_tb;
       test_name = "workload";
     #1;
     case (test_name)
-      "mbist":        limit = 40000;
+      "mbist", "source_reset", "mbist_abort", "mbist_held":
+                      limit = 40000;
       default:        limit = 20000;
     endcase
 
@@ -2528,6 +3053,13 @@ module mup_engine_tb;
       "inflight":     run_inflight();
       "writeback_queue": run_writeback_queue();
       "command_ready":   run_command_ready();
+      "stray_beat":        run_stray_beat();
+      "config_short":      run_config_short();
+      "source_reset":      run_source_reset();
+      "mbist_abort":       run_mbist_abort();
+      "ack_behind_packet": run_ack_behind_packet();
+      "row_write_mark":    run_row_write_mark();
+      "mbist_held":        run_mbist_held();
       default:        env.fail($sformatf("no run named %s", test_name));
     endcase
     wait_idle("end of run");

@@ -852,9 +852,13 @@ package mup_ref_pkg;
       r.status    = ST_PASS;
       r.consumed  = 0;
       off         = 14;
+      if (f.size() < off)
+        return r;
       ethertype   = get16(f, 12);
       if (ethertype == ETH_VLAN) begin
         off       = 18;
+        if (f.size() < off)
+          return r;
         ethertype = get16(f, 16);
       end
       if (ethertype == ETH_CONFIG) begin
