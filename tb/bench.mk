@@ -35,6 +35,24 @@ $(addprefix bench-run-,$(BENCH_RUNS)): bench-run-%:
 	@echo "bench $*: pass"
 
 # ------------------------------------------------------------------------------
+# Peak-load variant of the workload
+# ------------------------------------------------------------------------------
+
+# The workload with the smallest translated IPv4 uplink frame (style 8, one
+# beat in and two out) on every lane, the heaviest load that the
+# requirements' peak load allows; it reports the same FIGURE lines
+.PHONY: bench-peak
+bench-peak:
+	@mkdir -p $(BENCH_DIR)
+	@$(SIM) -f $(BENCH_LIST) $(BENCH_CELLS) --top $(BENCH_TOP) +test=workload +workload_style=8 +seed=$(BENCH_SEED) \
+	    --seed $(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/workload_peak.log 2>&1 \
+	    || (tail -20 $(BENCH_DIR)/workload_peak.log; echo "bench peak: simulator failed"; exit 1)
+	@grep '^FIGURE ' $(BENCH_DIR)/workload_peak.log
+	@grep '^BENCH ' $(BENCH_DIR)/workload_peak.log | tail -1 | grep -qx 'BENCH PASS' \
+	    || (tail -20 $(BENCH_DIR)/workload_peak.log; echo "bench peak: no BENCH PASS"; exit 1)
+	@echo "bench peak: pass"
+
+# ------------------------------------------------------------------------------
 # Known misses of the frozen RTL, kept out of the sign-off runs
 # ------------------------------------------------------------------------------
 

@@ -591,6 +591,7 @@ module mup_engine_tb;
     real          percent;
     int           latency;
     int           change;
+    int           style;
     start_engine();
     base_config(16);
     for (int l = 0; l < LANE_COUNT; l++) begin
@@ -601,6 +602,11 @@ module mup_engine_tb;
     env.gapless          = 1;
     for (int l = 0; l < LANE_COUNT; l++)
       env.traffic_style[l] = (l % 2 == 0) ? 9 : 13;
+
+    // One style on every lane instead, for the peak-load variants
+    if ($value$plusargs("workload_style=%d", style))
+      env.traffic(style);
+
     change = 0;
     for (int t = 0; t < 128 + WINDOW_CYCLES; t++) begin
       if (t == 128) begin
