@@ -95,7 +95,8 @@
       "+test=mbist_abort",
       "+test=ack_behind_packet",
       "+test=row_write_mark",
-      "+test=mbist_held"
+      "+test=mbist_held",
+      "+test=command_ready"
     ],
     "timescale": "1ns/1ps",
     "defines": ["MUP_CHECKS"]

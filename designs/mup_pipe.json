@@ -76,7 +76,15 @@
       "+test=families",
       "+test=tap",
       "+test=inflight",
-      "+test=writeback_queue"
+      "+test=writeback_queue",
+      "+test=command_ready",
+      "+test=stray_beat",
+      "+test=config_short",
+      "+test=source_reset",
+      "+test=mbist_abort",
+      "+test=ack_behind_packet",
+      "+test=row_write_mark",
+      "+test=mbist_held"
     ],
     "instance": "dut.u_pipe0",
     "timescale": "1ns/1ps",
