@@ -78,12 +78,24 @@ module mup_lane_rx
   logic [MTY_BITS-1:0]  port_mty;
   logic [WIDE_BITS-1:0] port_wide;
   logic                 port_valid;
+  logic                 port_open;
+  logic                 port_open_next;
+  logic                 port_admit;
+
+  // Packet open at the port. A beat without sop outside a packet is dropped
+  // here. The qualifier is registered from rx_sop at the pins, so that
+  // port_valid, which drives the wide selects, stays an AND of flops.
+  assign port_open_next = port_valid ? ~port_eop : port_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_taken <= 1'b0;
+      port_open  <= 1'b0;
+      port_admit <= 1'b0;
     end else begin
       port_taken <= rx_ready;
+      port_open  <= port_open_next;
+      port_admit <= rx_sop | port_open_next;
     end
   end
 
@@ -95,7 +107,7 @@ module mup_lane_rx
     port_wide  <= {rx_data, rx_side};
   end
 
-  assign port_valid = port_seen & port_taken;
+  assign port_valid = port_seen & port_taken & port_admit;
 
   // ---------------------------------------------------------------------------
   // Head classification on the port beat
@@ -586,6 +598,9 @@ module mup_lane_rx
 
   // An accepted head waits at most two cycles, stalls aside
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) (pop && front_sop) |-> front_age <= 2'd2);
+
+  // A beat without sop is admitted only inside a packet
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) (pop_data && !front_sop) |-> in_packet);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) skid_count_next <= 2'd2);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) !(ack_valid && ack_count == 3'(ACK_DEPTH)));

@@ -14,6 +14,7 @@ module mup_lane_rx_tb;
     logic [MTY_BITS-1:0]  mty;
     logic                 config_beat;
     logic                 extra;
+    logic                 stray;
     int                   accepted;
   } beat_t;
 
@@ -132,14 +133,35 @@ module mup_lane_rx_tb;
       end
       beat.config_beat = kind == KIND_CONFIG;
       beat.extra       = beat.eop && (int'(beat.mty) < grow);
+      beat.stray       = 1'b0;
       beat.accepted    = -1;
       source.push_back(beat);
     end
   endtask
 
+  // A beat without sop between packets, which the port must drop
+  task automatic add_stray();
+    beat_t beat;
+    for (int w = 0; w < BEAT_BITS / 32; w++) begin
+      beat.data[w*32 +: 32] = $urandom;
+    end
+    beat.side        = {$urandom, $urandom};
+    beat.sop         = 1'b0;
+    beat.eop         = $urandom_range(0, 1) != 0;
+    beat.mty         = MTY_BITS'($urandom);
+    beat.config_beat = 1'b0;
+    beat.extra       = 1'b0;
+    beat.stray       = 1'b1;
+    beat.accepted    = -1;
+    source.push_back(beat);
+  endtask
+
   task automatic add_random_frame();
     int kind;
     int beats;
+    if ($urandom_range(0, 19) == 0) begin
+      add_stray();
+    end
     kind  = $urandom_range(0, 9);
     beats = ($urandom_range(0, 2) == 0) ? $urandom_range(2, 5) : 1;
     if (kind >= 5) begin
@@ -171,7 +193,7 @@ module mup_lane_rx_tb;
         beat_t sent;
         sent          = source.pop_front();
         sent.accepted = cycle;
-        if (!sent.config_beat) begin
+        if (!sent.config_beat && !sent.stray) begin
           expect_beats.push_back(sent);
         end
       end
@@ -364,6 +386,17 @@ module mup_lane_rx_tb;
       $display("ERROR: 100 growing beats took %0d cycles", cycle - start_cycle);
       errors++;
     end
+
+    // Beats without sop outside a packet, alone and in runs
+    gap_percent = 10;
+    for (int n = 0; n < 300; n++) begin
+      add_frame(KIND_PASS, $urandom_range(1, 3), $urandom_range(0, 63), 1'b0);
+      repeat ($urandom_range(0, 3)) begin
+        add_stray();
+      end
+    end
+    drain(3000);
+    gap_percent = 0;
 
     // Mixed traffic with gaps, stalls, holds, commands and acknowledgments
     gap_percent   = 20;
