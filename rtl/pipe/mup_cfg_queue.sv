@@ -10,6 +10,7 @@ module mup_cfg_queue
 
   input  logic [1:0]                 cmd_valid,
   input  logic [1:0][CMD_BYTES*8-1:0] cmd_data,
+  input  logic [1:0]                 cmd_short,
   output logic [1:0][1:0]            cmd_free,
 
   output logic                       req_valid,
@@ -26,6 +27,7 @@ module mup_cfg_queue
   // ---------------------------------------------------------------------------
 
   logic [CMD_BITS-1:0] entry       [2][DEPTH];
+  logic                entry_short [2][DEPTH];
   logic [1:0]          write_index;
   logic [1:0]          read_index;
   logic [1:0][1:0]     count;
@@ -34,7 +36,8 @@ module mup_cfg_queue
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     always_ff @(posedge clk) begin
       if (cmd_valid[lane]) begin
-        entry[lane][write_index[lane]] <= cmd_data[lane];
+        entry[lane][write_index[lane]]       <= cmd_data[lane];
+        entry_short[lane][write_index[lane]] <= cmd_short[lane];
       end
     end
 
@@ -98,16 +101,19 @@ module mup_cfg_queue
   // Words
   // ---------------------------------------------------------------------------
 
-  // Word 0 names the lane, words 1 to 6 carry the command and four zero bytes
+  // Word 0 names the lane and flags a short command, words 1 to 6 carry the
+  // command and four zero bytes
   logic [CMD_BITS-1:0]          current;
+  logic                         current_short;
   logic [CMD_WORDS-2:0][63:0]   command_words;
 
   assign current       = entry[lane][read_index[lane]];
+  assign current_short = entry_short[lane][read_index[lane]];
   assign command_words = {current, 32'b0};
 
   always_comb begin
     case (word)
-      3'd0:    req_data = {63'b0, lane};
+      3'd0:    req_data = {62'b0, current_short, lane};
       3'd1:    req_data = command_words[5];
       3'd2:    req_data = command_words[4];
       3'd3:    req_data = command_words[3];

@@ -28,6 +28,7 @@ module mup_lane
   input  logic [31:0]            ack_data,
   output logic                   cmd_valid,
   output logic [CMD_BYTES*8-1:0] cmd_data,
+  output logic                   cmd_short,
   input  logic [1:0]             cmd_free,
 
   input  logic                   lanes_open,
@@ -103,6 +104,7 @@ module mup_lane
     .ack_data       (ack_data),
     .cmd_valid      (cmd_valid),
     .cmd_data       (cmd_data),
+    .cmd_short      (cmd_short),
     .cmd_free       (cmd_free),
     .adm_valid      (adm_valid),
     .adm_sop        (adm_sop),

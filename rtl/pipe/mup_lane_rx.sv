@@ -29,6 +29,7 @@ module mup_lane_rx
 
   output logic                 cmd_valid,
   output logic [CMD_BYTES*8-1:0] cmd_data,
+  output logic                 cmd_short,
   input  logic [1:0]           cmd_free,
 
   output logic                 adm_valid,
@@ -116,6 +117,8 @@ module mup_lane_rx
   logic [BEAT_BITS-1:0] port_data;
   logic                 port_tagged;
   logic [15:0]          port_ethertype;
+  logic                 holds_ethertype;
+  logic                 holds_tagged_ethertype;
   logic                 head_config;
   logic [1:0]           head_grow;
   logic                 packet_config;
@@ -127,7 +130,13 @@ module mup_lane_rx
   assign port_data      = port_wide[WIDE_BITS-1 -: BEAT_BITS];
   assign port_tagged    = beat_word(port_data, 12) == ETHERTYPE_VLAN;
   assign port_ethertype = port_tagged ? beat_word(port_data, 16) : beat_word(port_data, 12);
-  assign head_config    = port_ethertype == ETHERTYPE_CONFIG;
+
+  // A configuration head holds its whole EtherType within the frame. The
+  // tagged case needs no check that the tag itself is within it.
+  assign holds_ethertype        = ~port_eop | (port_mty <= 6'(BEAT_BYTES - 14));
+  assign holds_tagged_ethertype = ~port_eop | (port_mty <= 6'(BEAT_BYTES - 18));
+  assign head_config            = port_tagged ? (beat_word(port_data, 16) == ETHERTYPE_CONFIG) & holds_tagged_ethertype
+                                              : (beat_word(port_data, 12) == ETHERTYPE_CONFIG) & holds_ethertype;
 
   // Growth is judged as if the packet hits, from the first beat alone
   always_comb begin
@@ -478,9 +487,33 @@ module mup_lane_rx
 
   logic                    command_take;
   logic [COMMAND_AREA-1:0] command_area;
+  logic [CMD_BYTES-1:0]    keep_untagged;
+  logic [CMD_BYTES-1:0]    keep_tagged;
+  logic [CMD_BYTES*8-1:0]  command_bytes;
+  logic                    command_short;
 
   assign command_take = pop_config & front_sop;
   assign command_area = front_wide[WIDE_BITS-1-16*8 -: COMMAND_AREA];
+
+  // Command bytes past the frame's end are taken as zero. Command byte k
+  // stands at beat byte 16 + k, or 20 + k behind a tag.
+  for (genvar index = 0; index < CMD_BYTES; index++) begin : g_keep
+    assign keep_untagged[CMD_BYTES-1-index] = ~front_eop | (front_mty < 6'(BEAT_BYTES - 16 - index));
+    assign keep_tagged[CMD_BYTES-1-index]   = ~front_eop | (front_mty < 6'(BEAT_BYTES - 20 - index));
+  end
+
+  always_comb begin
+    for (int index = 0; index < CMD_BYTES; index++) begin
+      if (front_tagged) begin
+        command_bytes[8*index +: 8] = command_area[8*index +: 8] & {8{keep_tagged[index]}};
+      end else begin
+        command_bytes[8*index +: 8] = command_area[8*(index+4) +: 8] & {8{keep_untagged[index]}};
+      end
+    end
+  end
+
+  // A head beat that ends before the last command byte
+  assign command_short = front_eop & (front_tagged ? (front_mty != 6'd0) : (front_mty > 6'd4));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -493,7 +526,8 @@ module mup_lane_rx
   // Command bytes follow the EtherType and two pad bytes
   always_ff @(posedge clk) begin
     if (command_take) begin
-      cmd_data <= front_tagged ? command_area[CMD_BYTES*8-1:0] : command_area[COMMAND_AREA-1 -: CMD_BYTES*8];
+      cmd_data  <= command_bytes;
+      cmd_short <= command_short;
     end
   end
 
@@ -525,7 +559,9 @@ module mup_lane_rx
   logic        arriving_command;
 
   // Command head taken on this edge. The pins come late, so the class
-  // selects between two precomputed decisions at the end.
+  // selects between two precomputed decisions at the end. The class here
+  // ignores the frame's length, so a frame too short to be a command can
+  // lower rx_ready for one cycle that it did not need.
   assign arriving_config  = (beat_word(rx_data, 12) == ETHERTYPE_CONFIG)
                           | ((beat_word(rx_data, 12) == ETHERTYPE_VLAN) & (beat_word(rx_data, 16) == ETHERTYPE_CONFIG));
   assign arriving_command = rx_valid & rx_ready & rx_sop & arriving_config;

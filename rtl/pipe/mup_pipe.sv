@@ -162,6 +162,7 @@ module mup_pipe
   logic [1:0]                   lane_ack;
   logic [1:0]                   cmd_valid;
   logic [1:0][CMD_BYTES*8-1:0]  cmd_data;
+  logic [1:0]                   cmd_short;
   logic [1:0][1:0]              cmd_free;
   logic [9:0]                   lane_fail;
 
@@ -188,6 +189,7 @@ module mup_pipe
     .ack_data    (ack_data_q),
     .cmd_valid   (cmd_valid[0]),
     .cmd_data    (cmd_data[0]),
+    .cmd_short   (cmd_short[0]),
     .cmd_free    (cmd_free[0]),
     .lanes_open  (lanes_open),
     .tw_hold     (tw_hold),
@@ -215,6 +217,7 @@ module mup_pipe
   if (LANES == 1) begin : g_one_lane
     assign cmd_valid[1]   = 1'b0;
     assign cmd_data[1]    = '0;
+    assign cmd_short[1]   = 1'b0;
     assign lane_fail[9:5] = '0;
   end
 
@@ -231,6 +234,7 @@ module mup_pipe
     .rst_n     (rst_n),
     .cmd_valid (cmd_valid),
     .cmd_data  (cmd_data),
+    .cmd_short (cmd_short),
     .cmd_free  (cmd_free),
     .req_valid (request_valid),
     .req_last  (request_last),

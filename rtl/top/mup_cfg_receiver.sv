@@ -16,6 +16,7 @@ module mup_cfg_receiver (
   // Oldest complete command
   output logic          cmd_valid,
   output logic          cmd_lane,
+  output logic          cmd_short,
   output logic [319:0]  cmd_bytes,
   output logic          cmd_peer_v4,
   input  logic          cmd_take
@@ -46,8 +47,9 @@ module mup_cfg_receiver (
   // Slot bookkeeping
   // ---------------------------------------------------------------------------
 
-  // Word 0 carries the lane, words 1 to 5 the command bytes 0 to 39 and word 6
-  // the flags byte. cfg_req_last closes a command whatever its count.
+  // Word 0 carries the lane and the short flag, words 1 to 5 the command
+  // bytes 0 to 39 and word 6 the flags byte. cfg_req_last closes a command
+  // whatever its count.
   localparam int WORDS = 7;
 
   logic [2:0]  word_count;
@@ -131,6 +133,7 @@ module mup_cfg_receiver (
   // only the peer_v4 flag, bit 0 of byte 40. Each stored word has a clock
   // gate of its own.
   logic         slot_lane    [2];
+  logic         slot_short   [2];
   logic [319:0] slot_bytes   [2];
   logic         slot_peer_v4 [2];
 
@@ -141,7 +144,8 @@ module mup_cfg_receiver (
 
     always_ff @(posedge clk) begin
       if (here && (word_count == 3'd0)) begin
-        slot_lane[s] <= word_data[0];
+        slot_lane[s]  <= word_data[0];
+        slot_short[s] <= word_data[1];
       end
       if (here && (word_count == 3'd6)) begin
         slot_peer_v4[s] <= word_data[56];
@@ -173,6 +177,7 @@ module mup_cfg_receiver (
 
   assign cmd_valid   = complete[read_slot];
   assign cmd_lane    = slot_lane[read_slot];
+  assign cmd_short   = slot_short[read_slot];
   assign cmd_bytes   = slot_bytes[read_slot];
   assign cmd_peer_v4 = slot_peer_v4[read_slot];
 

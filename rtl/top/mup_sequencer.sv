@@ -40,6 +40,7 @@ module mup_sequencer (
 
   logic [PIPES-1:0] cmd_valid;
   logic [PIPES-1:0] cmd_lane;
+  logic [PIPES-1:0] cmd_short;
   logic [319:0]     cmd_bytes [PIPES];
   logic [PIPES-1:0] cmd_peer_v4;
   logic [PIPES-1:0] cmd_take;
@@ -54,6 +55,7 @@ module mup_sequencer (
     .cfg_req_ready (cfg_req_ready[0]),
     .cmd_valid     (cmd_valid[0]),
     .cmd_lane      (cmd_lane[0]),
+    .cmd_short     (cmd_short[0]),
     .cmd_bytes     (cmd_bytes[0]),
     .cmd_peer_v4   (cmd_peer_v4[0]),
     .cmd_take      (cmd_take[0])
@@ -69,6 +71,7 @@ module mup_sequencer (
     .cfg_req_ready (cfg_req_ready[1]),
     .cmd_valid     (cmd_valid[1]),
     .cmd_lane      (cmd_lane[1]),
+    .cmd_short     (cmd_short[1]),
     .cmd_bytes     (cmd_bytes[1]),
     .cmd_peer_v4   (cmd_peer_v4[1]),
     .cmd_take      (cmd_take[1])
@@ -84,6 +87,7 @@ module mup_sequencer (
     .cfg_req_ready (cfg_req_ready[2]),
     .cmd_valid     (cmd_valid[2]),
     .cmd_lane      (cmd_lane[2]),
+    .cmd_short     (cmd_short[2]),
     .cmd_bytes     (cmd_bytes[2]),
     .cmd_peer_v4   (cmd_peer_v4[2]),
     .cmd_take      (cmd_take[2])
@@ -99,6 +103,7 @@ module mup_sequencer (
     .cfg_req_ready (cfg_req_ready[3]),
     .cmd_valid     (cmd_valid[3]),
     .cmd_lane      (cmd_lane[3]),
+    .cmd_short     (cmd_short[3]),
     .cmd_bytes     (cmd_bytes[3]),
     .cmd_peer_v4   (cmd_peer_v4[3]),
     .cmd_take      (cmd_take[3])
@@ -347,6 +352,12 @@ module mup_sequencer (
 
   assign op_source = op == OP_SOURCE;
 
+  // The receiver holds the chosen command until its take, so the short flag
+  // is read from it there, off the select of the command registers.
+  logic short_command;
+
+  assign short_command = cmd_short[chosen];
+
   // The command and its hashes are held from the take to the next take. A
   // second copy of the peer and locator parts feeds the 64 row registers, so
   // that their load stays off the row check.
@@ -372,7 +383,8 @@ module mup_sequencer (
     up_index0      <= idx0_id_part(teid) ^ idx0_peer_part(peer);
     dn_fp          <= fp_id_part(argument) ^ fp_peer_part({64'b0, locator});
     dn_index0      <= idx0_id_part(argument) ^ idx0_peer_part({64'b0, locator});
-    bad            <= ~(op_add | op_delete | op_path | op_source)
+    bad            <= short_command
+                      | ~(op_add | op_delete | op_path | op_source)
                       | ((op_add | op_delete) & (pipe_byte > 8'd3))
                       | ((op_add | op_delete | op_path) & (row_byte > 8'd63));
     row_known      <= read_valid;
@@ -837,7 +849,7 @@ module mup_sequencer (
     end else begin
       unique case (front)
         FRONT_IDLE: begin
-          if (take && (op_add || op_delete) && (pipe_byte <= 8'd3) && (row_byte <= 8'd63)) begin
+          if (take && !short_command && (op_add || op_delete) && (pipe_byte <= 8'd3) && (row_byte <= 8'd63)) begin
             front <= FRONT_READ;
           end else if (take) begin
             front <= FRONT_ENCODE;

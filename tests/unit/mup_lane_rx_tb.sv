@@ -36,6 +36,7 @@ module mup_lane_rx_tb;
   logic [31:0]          ack_data;
   logic                 cmd_valid;
   logic [CMD_BYTES*8-1:0] cmd_data;
+  logic                 cmd_short;
   logic [1:0]           cmd_free;
   logic                 adm_valid;
   logic                 adm_sop;
@@ -66,6 +67,7 @@ module mup_lane_rx_tb;
   beat_t      source  [$];
   beat_t      expect_beats [$];
   logic [CMD_BYTES*8-1:0] expect_commands [$];
+  logic        expect_shorts [$];
   logic [31:0] ack_pending [$];
   logic [31:0] expect_acks [$];
   int          errors = 0;
@@ -78,12 +80,18 @@ module mup_lane_rx_tb;
   endfunction
 
   // One frame of a kind, beats and growth as the admission must see them
+  // A configuration frame holds its whole EtherType. Its command bytes past
+  // the frame's end are expected as zero, and short below off + 46 bytes.
   task automatic add_frame(input int kind, input int beats, input int last_mty, input bit vlan);
     int off;
     int grow;
+    int length;
+    bit config_frame;
     logic [CMD_BYTES*8-1:0] command;
-    off  = vlan ? 18 : 14;
-    grow = 0;
+    off          = vlan ? 18 : 14;
+    grow         = 0;
+    length       = 64 * beats - last_mty;
+    config_frame = (kind == KIND_CONFIG) && length >= off;
     for (int b = 0; b < beats; b++) begin
       beat_t beat;
       for (int w = 0; w < BEAT_BITS / 32; w++) begin
@@ -122,7 +130,15 @@ module mup_lane_rx_tb;
             put_byte(beat.data, off - 2, 8'h88);
             put_byte(beat.data, off - 1, 8'hB5);
             command = beat.data[BEAT_BITS-1-8*(off+2) -: CMD_BYTES*8];
-            expect_commands.push_back(command);
+            for (int k = 0; k < CMD_BYTES; k++) begin
+              if (off + 2 + k >= length) begin
+                command[CMD_BYTES*8-1-8*k -: 8] = 8'h00;
+              end
+            end
+            if (config_frame) begin
+              expect_commands.push_back(command);
+              expect_shorts.push_back(length < off + 2 + CMD_BYTES);
+            end
           end
           default: begin
             put_byte(beat.data, off - 2, 8'h08);
@@ -131,7 +147,7 @@ module mup_lane_rx_tb;
           end
         endcase
       end
-      beat.config_beat = kind == KIND_CONFIG;
+      beat.config_beat = config_frame;
       beat.extra       = beat.eop && (int'(beat.mty) < grow);
       beat.stray       = 1'b0;
       beat.accepted    = -1;
@@ -325,12 +341,13 @@ module mup_lane_rx_tb;
         end
       end
       if (cmd_valid) begin
-        if (expect_commands.size() == 0 || cmd_data !== expect_commands[0]) begin
+        if (expect_commands.size() == 0 || cmd_data !== expect_commands[0] || cmd_short !== expect_shorts[0]) begin
           $display("ERROR cycle %0d: command differs", cycle);
           errors++;
         end
         if (expect_commands.size() > 0) begin
           void'(expect_commands.pop_front());
+          void'(expect_shorts.pop_front());
         end
       end
     end
@@ -397,6 +414,16 @@ module mup_lane_rx_tb;
     end
     drain(3000);
     gap_percent = 0;
+
+    // One-beat configuration frames of every length, either side of a
+    // configuration frame's least length and of the whole command
+    for (int mty = 0; mty < 64; mty++) begin
+      add_frame(KIND_CONFIG, 1, mty, 1'b0);
+      add_frame(KIND_PASS, 1, 0, 1'b0);
+      add_frame(KIND_CONFIG, 1, mty, 1'b1);
+      add_frame(KIND_CONFIG, 2, mty, mty % 2 == 1);
+    end
+    drain(3000);
 
     // Mixed traffic with gaps, stalls, holds, commands and acknowledgments
     gap_percent   = 20;

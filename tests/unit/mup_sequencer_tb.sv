@@ -370,6 +370,7 @@ module mup_sequencer_tb;
     logic [127:0] peer;
     logic [63:0]  locator;
     bit           peer_v4;
+    bit           short_frame;
   } command_t;
 
   // Applies a command to the model and returns its status
@@ -386,7 +387,8 @@ module mup_sequencer_tb;
     table_write_t write;
     slot_t        slot;
 
-    if (!(c.op inside {OP_ADD, OP_DELETE, OP_PATH, OP_SOURCE})
+    if (c.short_frame
+        || !(c.op inside {OP_ADD, OP_DELETE, OP_PATH, OP_SOURCE})
         || (c.op inside {OP_ADD, OP_DELETE} && c.pipe > 3)
         || (c.op inside {OP_ADD, OP_DELETE, OP_PATH} && c.row > 63)) begin
       return SEQ_BAD;
@@ -527,7 +529,7 @@ module mup_sequencer_tb;
     bytes[255:128] = c.peer;
     bytes[127:64]  = c.locator;
     bytes[63:56]   = {7'b0, c.peer_v4};
-    send_queue[from_pipe].push_back({1'b0, 63'b0, lane});
+    send_queue[from_pipe].push_back({1'b0, 62'b0, c.short_frame, lane});
     for (int k = 0; k < 6; k++) begin
       send_queue[from_pipe].push_back({k == 5, bytes[383 - 64 * k -: 64]});
     end
@@ -822,6 +824,28 @@ module mup_sequencer_tb;
     run(0, 0, session(OP_ADD, 5, 32'h9004, 32'h9004, 1));
     run(0, 1, session(OP_DELETE, 0, 32'h9005, 32'h9005, 70));
     run(0, 1, path_row(64, 128'h1, 64'h1, 1'b0));
+
+    // Commands of frames that end before the last command byte write nothing
+    c             = path_row(4, 128'h2001_0db8_0000_0000_0000_0000_0000_0004, 64'hfc00_0004_0000_0000, 1'b0);
+    c.short_frame = 1'b1;
+    run(2, 0, c);
+    run(2, 0, session(OP_ADD, 1, 32'h9006, 32'h9006, 4));
+    c             = session(OP_ADD, 1, 32'h9007, 32'h9007, 3);
+    c.short_frame = 1'b1;
+    run(3, 1, c);
+    c.short_frame = 1'b0;
+    run(3, 1, c);
+    c             = session(OP_DELETE, 1, 32'h9007, 32'h9007, 3);
+    c.short_frame = 1'b1;
+    run(1, 0, c);
+    c.short_frame = 1'b0;
+    run(1, 0, c);
+    c               = '{default: '0};
+    c.op            = OP_SOURCE;
+    c.peer          = 128'h2001_0db8_ffff_0000_0000_0000_0000_0bad;
+    c.locator       = {32'hc0a8_0bad, 32'h0};
+    c.short_frame   = 1'b1;
+    run(0, 1, c);
 
     // A row is free again once its last session is gone
     run(1, 0, session(OP_DELETE, 2, 32'h1001, 32'h5001, 2));
