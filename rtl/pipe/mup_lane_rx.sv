@@ -549,6 +549,7 @@ module mup_lane_rx
   // instead, so that one command waiting never lowers rx_ready.
   logic [2:0]  slots_next;
   logic [1:0]  holds_next;
+  logic        packet_stays_open;
   logic [1:0]  config_heads;
   logic        fits_latency;
   logic        fits_skid;
@@ -580,9 +581,13 @@ module mup_lane_rx
     end
   end
 
+  // An acknowledgment cannot leave inside a packet, so it keeps no slot while
+  // the packet at admission stays open. It counts again from its eop on.
+  assign packet_stays_open = pop_data ? ~front_eop : in_packet;
+
   always_comb begin
     holds_next = {1'b0, table_pending_next} + {1'b0, back_pending_next};
-    if (holds_next != 2'd2 && (ack_count - {2'b0, ack_take} + {2'b0, ack_valid}) != 3'd0) begin
+    if (holds_next != 2'd2 && !packet_stays_open && (ack_count - {2'b0, ack_take} + {2'b0, ack_valid}) != 3'd0) begin
       holds_next = holds_next + 2'd1;
     end
   end

@@ -180,6 +180,9 @@ module mup_lane_rx_tb;
     end
     kind  = $urandom_range(0, 9);
     beats = ($urandom_range(0, 2) == 0) ? $urandom_range(2, 5) : 1;
+    if ($urandom_range(0, 29) == 0) begin
+      beats = $urandom_range(10, 40);
+    end
     if (kind >= 5) begin
       kind = KIND_PASS;
     end
@@ -360,8 +363,8 @@ module mup_lane_rx_tb;
   task automatic drain(input int limit);
     int waited;
     waited = 0;
-    while ((source.size() > 0 || expect_beats.size() > 0 || expect_acks.size() > 0 || ack_pending.size() > 0)
-           && waited < limit) begin
+    while ((source.size() > 0 || expect_beats.size() > 0 || expect_commands.size() > 0 || expect_acks.size() > 0
+            || ack_pending.size() > 0) && waited < limit) begin
       @(posedge clk);
       waited++;
     end
@@ -402,6 +405,20 @@ module mup_lane_rx_tb;
     if (cycle - start_cycle > 206) begin
       $display("ERROR: 100 growing beats took %0d cycles", cycle - start_cycle);
       errors++;
+    end
+
+    // A long packet behind a command keeps one beat a cycle while the
+    // acknowledgment waits for its end
+    for (int n = 0; n < 4; n++) begin
+      add_frame(KIND_CONFIG, 1, 0, n % 2 == 1);
+      add_frame(KIND_PASS, 141, 0, 1'b0);
+      add_frame(KIND_PASS, 1, 0, 1'b0);
+      start_cycle = cycle;
+      drain(1000);
+      if (cycle - start_cycle > 150) begin
+        $display("ERROR: a long packet behind a command took %0d cycles", cycle - start_cycle);
+        errors++;
+      end
     end
 
     // Beats without sop outside a packet, alone and in runs
