@@ -29,6 +29,7 @@ module mup_lane_rx
 
   output logic                 cmd_valid,
   output logic [CMD_BYTES*8-1:0] cmd_data,
+  output logic                 cmd_short,
   input  logic [1:0]           cmd_free,
 
   output logic                 adm_valid,
@@ -78,12 +79,24 @@ module mup_lane_rx
   logic [MTY_BITS-1:0]  port_mty;
   logic [WIDE_BITS-1:0] port_wide;
   logic                 port_valid;
+  logic                 port_open;
+  logic                 port_open_next;
+  logic                 port_admit;
+
+  // Packet open at the port. A beat without sop outside a packet is dropped
+  // here. The qualifier is registered from rx_sop at the pins, so that
+  // port_valid, which drives the wide selects, stays an AND of flops.
+  assign port_open_next = port_valid ? ~port_eop : port_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_taken <= 1'b0;
+      port_open  <= 1'b0;
+      port_admit <= 1'b0;
     end else begin
       port_taken <= rx_ready;
+      port_open  <= port_open_next;
+      port_admit <= rx_sop | port_open_next;
     end
   end
 
@@ -95,7 +108,7 @@ module mup_lane_rx
     port_wide  <= {rx_data, rx_side};
   end
 
-  assign port_valid = port_seen & port_taken;
+  assign port_valid = port_seen & port_taken & port_admit;
 
   // ---------------------------------------------------------------------------
   // Head classification on the port beat
@@ -104,6 +117,8 @@ module mup_lane_rx
   logic [BEAT_BITS-1:0] port_data;
   logic                 port_tagged;
   logic [15:0]          port_ethertype;
+  logic                 holds_ethertype;
+  logic                 holds_tagged_ethertype;
   logic                 head_config;
   logic [1:0]           head_grow;
   logic                 packet_config;
@@ -115,7 +130,13 @@ module mup_lane_rx
   assign port_data      = port_wide[WIDE_BITS-1 -: BEAT_BITS];
   assign port_tagged    = beat_word(port_data, 12) == ETHERTYPE_VLAN;
   assign port_ethertype = port_tagged ? beat_word(port_data, 16) : beat_word(port_data, 12);
-  assign head_config    = port_ethertype == ETHERTYPE_CONFIG;
+
+  // A configuration head holds its whole EtherType within the frame. The
+  // tagged case needs no check that the tag itself is within it.
+  assign holds_ethertype        = ~port_eop | (port_mty <= 6'(BEAT_BYTES - 14));
+  assign holds_tagged_ethertype = ~port_eop | (port_mty <= 6'(BEAT_BYTES - 18));
+  assign head_config            = port_tagged ? (beat_word(port_data, 16) == ETHERTYPE_CONFIG) & holds_tagged_ethertype
+                                              : (beat_word(port_data, 12) == ETHERTYPE_CONFIG) & holds_ethertype;
 
   // Growth is judged as if the packet hits, from the first beat alone
   always_comb begin
@@ -466,9 +487,33 @@ module mup_lane_rx
 
   logic                    command_take;
   logic [COMMAND_AREA-1:0] command_area;
+  logic [CMD_BYTES-1:0]    keep_untagged;
+  logic [CMD_BYTES-1:0]    keep_tagged;
+  logic [CMD_BYTES*8-1:0]  command_bytes;
+  logic                    command_short;
 
   assign command_take = pop_config & front_sop;
   assign command_area = front_wide[WIDE_BITS-1-16*8 -: COMMAND_AREA];
+
+  // Command bytes past the frame's end are taken as zero. Command byte k
+  // stands at beat byte 16 + k, or 20 + k behind a tag.
+  for (genvar index = 0; index < CMD_BYTES; index++) begin : g_keep
+    assign keep_untagged[CMD_BYTES-1-index] = ~front_eop | (front_mty < 6'(BEAT_BYTES - 16 - index));
+    assign keep_tagged[CMD_BYTES-1-index]   = ~front_eop | (front_mty < 6'(BEAT_BYTES - 20 - index));
+  end
+
+  always_comb begin
+    for (int index = 0; index < CMD_BYTES; index++) begin
+      if (front_tagged) begin
+        command_bytes[8*index +: 8] = command_area[8*index +: 8] & {8{keep_tagged[index]}};
+      end else begin
+        command_bytes[8*index +: 8] = command_area[8*(index+4) +: 8] & {8{keep_untagged[index]}};
+      end
+    end
+  end
+
+  // A head beat that ends before the last command byte
+  assign command_short = front_eop & (front_tagged ? (front_mty != 6'd0) : (front_mty > 6'd4));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -481,7 +526,8 @@ module mup_lane_rx
   // Command bytes follow the EtherType and two pad bytes
   always_ff @(posedge clk) begin
     if (command_take) begin
-      cmd_data <= front_tagged ? command_area[CMD_BYTES*8-1:0] : command_area[COMMAND_AREA-1 -: CMD_BYTES*8];
+      cmd_data  <= command_bytes;
+      cmd_short <= command_short;
     end
   end
 
@@ -503,6 +549,7 @@ module mup_lane_rx
   // instead, so that one command waiting never lowers rx_ready.
   logic [2:0]  slots_next;
   logic [1:0]  holds_next;
+  logic        packet_stays_open;
   logic [1:0]  config_heads;
   logic        fits_latency;
   logic        fits_skid;
@@ -513,7 +560,9 @@ module mup_lane_rx
   logic        arriving_command;
 
   // Command head taken on this edge. The pins come late, so the class
-  // selects between two precomputed decisions at the end.
+  // selects between two precomputed decisions at the end. The class here
+  // ignores the frame's length, so a frame too short to be a command can
+  // lower rx_ready for one cycle that it did not need.
   assign arriving_config  = (beat_word(rx_data, 12) == ETHERTYPE_CONFIG)
                           | ((beat_word(rx_data, 12) == ETHERTYPE_VLAN) & (beat_word(rx_data, 16) == ETHERTYPE_CONFIG));
   assign arriving_command = rx_valid & rx_ready & rx_sop & arriving_config;
@@ -532,9 +581,13 @@ module mup_lane_rx
     end
   end
 
+  // An acknowledgment cannot leave inside a packet, so it keeps no slot while
+  // the packet at admission stays open. It counts again from its eop on.
+  assign packet_stays_open = pop_data ? ~front_eop : in_packet;
+
   always_comb begin
     holds_next = {1'b0, table_pending_next} + {1'b0, back_pending_next};
-    if (holds_next != 2'd2 && (ack_count - {2'b0, ack_take} + {2'b0, ack_valid}) != 3'd0) begin
+    if (holds_next != 2'd2 && !packet_stays_open && (ack_count - {2'b0, ack_take} + {2'b0, ack_valid}) != 3'd0) begin
       holds_next = holds_next + 2'd1;
     end
   end
@@ -586,6 +639,9 @@ module mup_lane_rx
 
   // An accepted head waits at most two cycles, stalls aside
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) (pop && front_sop) |-> front_age <= 2'd2);
+
+  // A beat without sop is admitted only inside a packet
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) (pop_data && !front_sop) |-> in_packet);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) skid_count_next <= 2'd2);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) !(ack_valid && ack_count == 3'(ACK_DEPTH)));

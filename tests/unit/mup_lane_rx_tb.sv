@@ -14,6 +14,7 @@ module mup_lane_rx_tb;
     logic [MTY_BITS-1:0]  mty;
     logic                 config_beat;
     logic                 extra;
+    logic                 stray;
     int                   accepted;
   } beat_t;
 
@@ -35,6 +36,7 @@ module mup_lane_rx_tb;
   logic [31:0]          ack_data;
   logic                 cmd_valid;
   logic [CMD_BYTES*8-1:0] cmd_data;
+  logic                 cmd_short;
   logic [1:0]           cmd_free;
   logic                 adm_valid;
   logic                 adm_sop;
@@ -65,6 +67,7 @@ module mup_lane_rx_tb;
   beat_t      source  [$];
   beat_t      expect_beats [$];
   logic [CMD_BYTES*8-1:0] expect_commands [$];
+  logic        expect_shorts [$];
   logic [31:0] ack_pending [$];
   logic [31:0] expect_acks [$];
   int          errors = 0;
@@ -77,12 +80,18 @@ module mup_lane_rx_tb;
   endfunction
 
   // One frame of a kind, beats and growth as the admission must see them
+  // A configuration frame holds its whole EtherType. Its command bytes past
+  // the frame's end are expected as zero, and short below off + 46 bytes.
   task automatic add_frame(input int kind, input int beats, input int last_mty, input bit vlan);
     int off;
     int grow;
+    int length;
+    bit config_frame;
     logic [CMD_BYTES*8-1:0] command;
-    off  = vlan ? 18 : 14;
-    grow = 0;
+    off          = vlan ? 18 : 14;
+    grow         = 0;
+    length       = 64 * beats - last_mty;
+    config_frame = (kind == KIND_CONFIG) && length >= off;
     for (int b = 0; b < beats; b++) begin
       beat_t beat;
       for (int w = 0; w < BEAT_BITS / 32; w++) begin
@@ -121,7 +130,15 @@ module mup_lane_rx_tb;
             put_byte(beat.data, off - 2, 8'h88);
             put_byte(beat.data, off - 1, 8'hB5);
             command = beat.data[BEAT_BITS-1-8*(off+2) -: CMD_BYTES*8];
-            expect_commands.push_back(command);
+            for (int k = 0; k < CMD_BYTES; k++) begin
+              if (off + 2 + k >= length) begin
+                command[CMD_BYTES*8-1-8*k -: 8] = 8'h00;
+              end
+            end
+            if (config_frame) begin
+              expect_commands.push_back(command);
+              expect_shorts.push_back(length < off + 2 + CMD_BYTES);
+            end
           end
           default: begin
             put_byte(beat.data, off - 2, 8'h08);
@@ -130,18 +147,42 @@ module mup_lane_rx_tb;
           end
         endcase
       end
-      beat.config_beat = kind == KIND_CONFIG;
+      beat.config_beat = config_frame;
       beat.extra       = beat.eop && (int'(beat.mty) < grow);
+      beat.stray       = 1'b0;
       beat.accepted    = -1;
       source.push_back(beat);
     end
   endtask
 
+  // A beat without sop between packets, which the port must drop
+  task automatic add_stray();
+    beat_t beat;
+    for (int w = 0; w < BEAT_BITS / 32; w++) begin
+      beat.data[w*32 +: 32] = $urandom;
+    end
+    beat.side        = {$urandom, $urandom};
+    beat.sop         = 1'b0;
+    beat.eop         = $urandom_range(0, 1) != 0;
+    beat.mty         = MTY_BITS'($urandom);
+    beat.config_beat = 1'b0;
+    beat.extra       = 1'b0;
+    beat.stray       = 1'b1;
+    beat.accepted    = -1;
+    source.push_back(beat);
+  endtask
+
   task automatic add_random_frame();
     int kind;
     int beats;
+    if ($urandom_range(0, 19) == 0) begin
+      add_stray();
+    end
     kind  = $urandom_range(0, 9);
     beats = ($urandom_range(0, 2) == 0) ? $urandom_range(2, 5) : 1;
+    if ($urandom_range(0, 29) == 0) begin
+      beats = $urandom_range(10, 40);
+    end
     if (kind >= 5) begin
       kind = KIND_PASS;
     end
@@ -171,7 +212,7 @@ module mup_lane_rx_tb;
         beat_t sent;
         sent          = source.pop_front();
         sent.accepted = cycle;
-        if (!sent.config_beat) begin
+        if (!sent.config_beat && !sent.stray) begin
           expect_beats.push_back(sent);
         end
       end
@@ -303,12 +344,13 @@ module mup_lane_rx_tb;
         end
       end
       if (cmd_valid) begin
-        if (expect_commands.size() == 0 || cmd_data !== expect_commands[0]) begin
+        if (expect_commands.size() == 0 || cmd_data !== expect_commands[0] || cmd_short !== expect_shorts[0]) begin
           $display("ERROR cycle %0d: command differs", cycle);
           errors++;
         end
         if (expect_commands.size() > 0) begin
           void'(expect_commands.pop_front());
+          void'(expect_shorts.pop_front());
         end
       end
     end
@@ -321,8 +363,8 @@ module mup_lane_rx_tb;
   task automatic drain(input int limit);
     int waited;
     waited = 0;
-    while ((source.size() > 0 || expect_beats.size() > 0 || expect_acks.size() > 0 || ack_pending.size() > 0)
-           && waited < limit) begin
+    while ((source.size() > 0 || expect_beats.size() > 0 || expect_commands.size() > 0 || expect_acks.size() > 0
+            || ack_pending.size() > 0) && waited < limit) begin
       @(posedge clk);
       waited++;
     end
@@ -364,6 +406,41 @@ module mup_lane_rx_tb;
       $display("ERROR: 100 growing beats took %0d cycles", cycle - start_cycle);
       errors++;
     end
+
+    // A long packet behind a command keeps one beat a cycle while the
+    // acknowledgment waits for its end
+    for (int n = 0; n < 4; n++) begin
+      add_frame(KIND_CONFIG, 1, 0, n % 2 == 1);
+      add_frame(KIND_PASS, 141, 0, 1'b0);
+      add_frame(KIND_PASS, 1, 0, 1'b0);
+      start_cycle = cycle;
+      drain(1000);
+      if (cycle - start_cycle > 150) begin
+        $display("ERROR: a long packet behind a command took %0d cycles", cycle - start_cycle);
+        errors++;
+      end
+    end
+
+    // Beats without sop outside a packet, alone and in runs
+    gap_percent = 10;
+    for (int n = 0; n < 300; n++) begin
+      add_frame(KIND_PASS, $urandom_range(1, 3), $urandom_range(0, 63), 1'b0);
+      repeat ($urandom_range(0, 3)) begin
+        add_stray();
+      end
+    end
+    drain(3000);
+    gap_percent = 0;
+
+    // One-beat configuration frames of every length, either side of a
+    // configuration frame's least length and of the whole command
+    for (int mty = 0; mty < 64; mty++) begin
+      add_frame(KIND_CONFIG, 1, mty, 1'b0);
+      add_frame(KIND_PASS, 1, 0, 1'b0);
+      add_frame(KIND_CONFIG, 1, mty, 1'b1);
+      add_frame(KIND_CONFIG, 2, mty, mty % 2 == 1);
+    end
+    drain(3000);
 
     // Mixed traffic with gaps, stalls, holds, commands and acknowledgments
     gap_percent   = 20;
