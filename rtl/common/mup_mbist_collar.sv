@@ -137,4 +137,25 @@ module mup_mbist_collar #(
 
   assign rd = scan_mode ? bypass_q : macro_rd;
 
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // Simulation checks, compiled with MUP_CHECKS alone (the benches define it).
+  // They start once a reset has been seen: before it, the registers hold
+  // their power-up values, and the pipe's reset arrives through the top's
+  // synchronizer stages several cycles after the clock starts.
+`ifdef MUP_CHECKS
+  logic chk_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      chk_reset_seen <= 1'b1;
+  end
+
+  // An operation still on its way when mbist_mode falls never meets the sweep
+  // after it
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) !(op_valid && ce && !mbist_mode));
+`endif
+
 endmodule

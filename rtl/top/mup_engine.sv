@@ -169,6 +169,7 @@ module mup_engine (
   ) u_mbist (
     .clk         (core_clk),
     .rst_n       (top_rst_n),
+    .mode        (mbist_mode),
     .start       (mbist_start),
     .busy        (mbist_busy),
     .done        (mbist_done),

@@ -7,6 +7,7 @@ module mup_mbist_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mode,
   input  logic        start,
   output logic        busy,
   output logic        done,
@@ -54,12 +55,16 @@ module mup_mbist_ctrl #(
   assign element_end  = word_end & (count == LAST_ADDRESS);
   assign march_end    = element_end & (element == LAST_ELEMENT);
 
+  // A fall of mbist_mode abandons the march at once. Done stays low for it,
+  // and the collars keep their fail bits until the next start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       element <= 3'd0;
       count   <= 11'd0;
       phase   <= 1'b0;
+    end else if (!mode) begin
+      running <= 1'b0;
     end else if (accept) begin
       running <= 1'b1;
       element <= 3'd0;
@@ -87,6 +92,8 @@ module mup_mbist_ctrl #(
     if (!rst_n) begin
       drain <= '0;
       done  <= 1'b0;
+    end else if (!mode) begin
+      drain <= '0;
     end else if (accept) begin
       drain <= '0;
       done  <= 1'b0;
@@ -125,7 +132,7 @@ module mup_mbist_ctrl #(
       mbist_valid <= 1'b0;
       mbist_clear <= 1'b0;
     end else begin
-      mbist_valid <= running;
+      mbist_valid <= running & mode;
       mbist_clear <= accept;
     end
   end

@@ -30,6 +30,7 @@ module mup_mbist_ctrl_tb;
   ) u_ctrl (
     .clk         (clk),
     .rst_n       (rst_n),
+    .mode        (1'b1),
     .start       (start),
     .busy        (busy),
     .done        (done),
