@@ -184,7 +184,7 @@ if {$mode eq "shift"} {
 set half_cycle [expr {$core_period / 2.0}]
 set bus_in  [get_ports {cfg_req_ready tbl_wr_valid tbl_wr_cmd tbl_wr_data* ack_* core_rst_n}]
 set bus_in  [concat $bus_in [get_ports {mbist_valid mbist_write mbist_addr* mbist_data mbist_clear mbist_mode}]]
-set bus_out [get_ports {cfg_req_valid cfg_req_last cfg_req_data* tbl_wr_done mbist_fail* core_rst_done}]
+set bus_out [get_ports {cfg_req_valid cfg_req_last cfg_req_data* tbl_wr_done mbist_fail* mbist_idle core_rst_done}]
 set_input_delay  {*}$outside -max $half_cycle $bus_in
 set_input_delay  {*}$outside -min 0           $bus_in
 set_output_delay {*}$outside -max $half_cycle $bus_out

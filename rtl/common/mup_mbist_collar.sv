@@ -153,6 +153,20 @@ module mup_mbist_collar #(
       chk_reset_seen <= 1'b1;
   end
 
+  // No read of the macro comes from the first march operation to the fall
+  // of mbist_mode
+  logic chk_march_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 || mbist_mode !== 1'b1)
+      chk_march_seen <= 1'b0;
+    else if (op_valid === 1'b1)
+      chk_march_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen)
+                   !((op_valid || chk_march_seen) && ce && !we));
+
   // An operation still on its way when mbist_mode falls never meets the sweep
   // after it
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chk_reset_seen) !(op_valid && ce && !mbist_mode));

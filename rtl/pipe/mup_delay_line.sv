@@ -22,6 +22,7 @@ module mup_delay_line
 
   output logic                 desc_valid,
   output logic [DESC_BITS-1:0] desc,
+  output logic                 early_head,
 
   output logic                 out_valid,
   output logic                 out_sop,
@@ -32,6 +33,7 @@ module mup_delay_line
 );
 
   localparam int FIRST     = 2;
+  localparam int ROW_READ  = 6;
   localparam int DESC_LAST = 7;
   localparam int LAST      = 9;
 
@@ -98,6 +100,14 @@ module mup_delay_line
 
   assign desc_valid = valid[DESC_LAST] & beat[DESC_LAST][BEAT_WIDTH-1];
   assign desc       = info[DESC_LAST];
+
+  // A head up to its path row read, which still needs the tables
+  always_comb begin
+    early_head = 1'b0;
+    for (int stage = FIRST; stage <= ROW_READ; stage++) begin
+      early_head = early_head | (valid[stage] & beat[stage][BEAT_WIDTH-1]);
+    end
+  end
 
   assign out_valid  = valid[LAST];
 

@@ -50,7 +50,8 @@ module mup_lane
   input  logic [10:0]            mbist_addr,
   input  logic                   mbist_data,
   input  logic                   mbist_clear,
-  output logic [4:0]             mbist_fail
+  output logic [4:0]             mbist_fail,
+  output logic                   mbist_idle
 );
 
   // Stall copies by load group
@@ -83,6 +84,7 @@ module mup_lane
   logic [159:0]         peek_data;
   logic                 peek_eop;
   logic [MTY_BITS-1:0]  peek_mty;
+  logic                 beat_held;
 
   mup_lane_rx u_rx (
     .clk            (clk),
@@ -114,7 +116,8 @@ module mup_lane
     .adm_ack_fields (adm_ack_fields),
     .peek_data      (peek_data),
     .peek_eop       (peek_eop),
-    .peek_mty       (peek_mty)
+    .peek_mty       (peek_mty),
+    .beat_held      (beat_held)
   );
 
   // ---------------------------------------------------------------------------
@@ -212,6 +215,7 @@ module mup_lane
   logic [DESC_BITS-1:0] parse_desc;
   logic                 desc_valid;
   logic [DESC_BITS-1:0] desc;
+  logic                 early_head;
   logic                 beat_valid;
   logic                 beat_sop;
   logic                 beat_eop;
@@ -238,6 +242,7 @@ module mup_lane
     .in_desc    (parse_desc),
     .desc_valid (desc_valid),
     .desc       (desc),
+    .early_head (early_head),
     .out_valid  (beat_valid),
     .out_sop    (beat_sop),
     .out_eop    (beat_eop),
@@ -421,6 +426,37 @@ module mup_lane
     .tx_side  (tx_side),
     .stall    (stall)
   );
+
+  // ---------------------------------------------------------------------------
+  // Idle for the MBIST start
+  // ---------------------------------------------------------------------------
+
+  // The lane is idle once no head can read the tables again: no beat waits
+  // at the port, stage 1 holds no one-beat head, and stages 2 to 6 hold no
+  // head. A longer head leaves stage 1 only with its second beat, which
+  // counts while it waits at the port. A head whose second beat was not
+  // taken before the lane closed stays until the lanes reopen and is looked
+  // up then, so it does not hold the march back.
+  logic single_head;
+
+  // Stage 1 holds a one-beat head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      single_head <= 1'b0;
+    end else if (adm_valid) begin
+      single_head <= adm_sop & adm_eop;
+    end else if (parse_valid) begin
+      single_head <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mbist_idle <= 1'b0;
+    end else begin
+      mbist_idle <= ~beat_held & ~single_head & ~early_head;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Checks

@@ -42,7 +42,9 @@ module mup_lane_rx
 
   output logic [159:0]         peek_data,
   output logic                 peek_eop,
-  output logic [MTY_BITS-1:0]  peek_mty
+  output logic [MTY_BITS-1:0]  peek_mty,
+
+  output logic                 beat_held
 );
 
   localparam int WIDE_BITS    = BEAT_BITS + SIDE_BITS;
@@ -233,6 +235,9 @@ module mup_lane_rx
 
   assign skid_any = skid_count != 2'd0;
   assign items    = skid_count + {1'b0, port_valid};
+
+  // Port register or skid buffer occupied
+  assign beat_held = skid_any | port_valid;
 
   always_comb begin
     if (skid_any) begin

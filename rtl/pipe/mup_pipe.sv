@@ -47,6 +47,7 @@ module mup_pipe
   input  logic                 mbist_data,
   input  logic                 mbist_clear,
   output logic [5*LANES-1:0]   mbist_fail,
+  output logic                 mbist_idle,
 
   input  logic                 scan_en,
   input  logic                 scan_mode,
@@ -164,6 +165,7 @@ module mup_pipe
   logic [1:0][CMD_BYTES*8-1:0]  cmd_data;
   logic [1:0][1:0]              cmd_free;
   logic [9:0]                   lane_fail;
+  logic [1:0]                   lane_idle;
 
   assign lane_ack = {ack_valid_q & ack_data_q[31], ack_valid_q & ~ack_data_q[31]};
 
@@ -208,7 +210,8 @@ module mup_pipe
     .mbist_addr  (test_addr),
     .mbist_data  (test_data),
     .mbist_clear (test_clear),
-    .mbist_fail  (lane_fail[4:0])
+    .mbist_fail  (lane_fail[4:0]),
+    .mbist_idle  (lane_idle[0])
   );
 
   // A second lane instance and its rx1_*/tx1_* ports come back with LANES = 2
@@ -216,6 +219,7 @@ module mup_pipe
     assign cmd_valid[1]   = 1'b0;
     assign cmd_data[1]    = '0;
     assign lane_fail[9:5] = '0;
+    assign lane_idle[1]   = 1'b1;
   end
 
   // ---------------------------------------------------------------------------
@@ -247,10 +251,12 @@ module mup_pipe
       cfg_req_valid <= 1'b0;
       tbl_wr_done   <= 1'b0;
       mbist_fail    <= '0;
+      mbist_idle    <= 1'b0;
     end else begin
       cfg_req_valid <= request_valid;
       tbl_wr_done   <= table_done;
       mbist_fail    <= lane_fail[5*LANES-1:0];
+      mbist_idle    <= &lane_idle;
     end
   end
 

@@ -157,6 +157,7 @@ module mup_engine (
   logic [PIPES-1:0]             pipe_mbist_data;
   logic [PIPES-1:0]             pipe_mbist_clear;
   logic [MACROS_PIPE*PIPES-1:0] pipe_mbist_fail;
+  logic [PIPES-1:0]             pipe_mbist_idle;
   logic                         shadow_mbist_valid;
   logic                         shadow_mbist_write;
   logic [10:0]                  shadow_mbist_addr;
@@ -208,6 +209,7 @@ module mup_engine (
     .pipe_mbist_data    (pipe_mbist_data),
     .pipe_mbist_clear   (pipe_mbist_clear),
     .pipe_mbist_fail    (pipe_mbist_fail),
+    .pipe_mbist_idle    (pipe_mbist_idle),
     .shadow_mbist_valid (shadow_mbist_valid),
     .shadow_mbist_write (shadow_mbist_write),
     .shadow_mbist_addr  (shadow_mbist_addr),
@@ -346,6 +348,7 @@ module mup_engine (
     .mbist_data    (pipe_mbist_data[0]),
     .mbist_clear   (pipe_mbist_clear[0]),
     .mbist_fail    (pipe_mbist_fail[0 +: MACROS_PIPE]),
+    .mbist_idle    (pipe_mbist_idle[0]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[15:0]),
@@ -387,6 +390,7 @@ module mup_engine (
     .mbist_data    (pipe_mbist_data[1]),
     .mbist_clear   (pipe_mbist_clear[1]),
     .mbist_fail    (pipe_mbist_fail[MACROS_PIPE*1 +: MACROS_PIPE]),
+    .mbist_idle    (pipe_mbist_idle[1]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[15:0]),
@@ -428,6 +432,7 @@ module mup_engine (
     .mbist_data    (pipe_mbist_data[2]),
     .mbist_clear   (pipe_mbist_clear[2]),
     .mbist_fail    (pipe_mbist_fail[MACROS_PIPE*2 +: MACROS_PIPE]),
+    .mbist_idle    (pipe_mbist_idle[2]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[15:0]),
@@ -469,6 +474,7 @@ module mup_engine (
     .mbist_data    (pipe_mbist_data[3]),
     .mbist_clear   (pipe_mbist_clear[3]),
     .mbist_fail    (pipe_mbist_fail[MACROS_PIPE*3 +: MACROS_PIPE]),
+    .mbist_idle    (pipe_mbist_idle[3]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[15:0]),

@@ -40,6 +40,7 @@ module mup_test_bus
   output logic [PIPES-1:0]              pipe_mbist_data,
   output logic [PIPES-1:0]              pipe_mbist_clear,
   input  logic [MACROS_PIPE*PIPES-1:0]  pipe_mbist_fail,
+  input  logic [PIPES-1:0]              pipe_mbist_idle,
 
   // Shadow banks
   output logic                          shadow_mbist_valid,
@@ -110,7 +111,9 @@ module mup_test_bus
   end
 
   // The first operation waits until mbist_mode has been set for 64 cycles,
-  // so the sequencer has finished its command and the lanes have closed.
+  // so the sequencer has finished its command and the lanes have closed,
+  // and until every pipe reports that no packet it holds still reads its
+  // tables.
   localparam int SETTLE_BITS = 6;
 
   logic [SETTLE_BITS-1:0] mode_age;
@@ -126,7 +129,17 @@ module mup_test_bus
     end
   end
 
-  assign start = start_held & mode_settled;
+  logic [PIPES-1:0] pipe_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_idle <= '0;
+    end else begin
+      pipe_idle <= pipe_mbist_idle;
+    end
+  end
+
+  assign start = start_held & mode_settled & (&pipe_idle);
 
   // ---------------------------------------------------------------------------
   // Operation broadcast

@@ -47,6 +47,7 @@ module mup_lane_rx_tb;
   logic [159:0]         peek_data;
   logic                 peek_eop;
   logic [MTY_BITS-1:0]  peek_mty;
+  logic                 beat_held;
 
   always #5 clk = ~clk;
 

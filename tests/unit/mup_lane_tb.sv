@@ -47,6 +47,7 @@ module mup_lane_tb;
   logic [7:0]             tw_index = 8'd0;
   logic                   tw_free;
   logic [4:0]             mbist_fail;
+  logic                   mbist_idle;
 
   always #5 clk = ~clk;
 
@@ -91,7 +92,8 @@ module mup_lane_tb;
     .mbist_addr  (11'd0),
     .mbist_data  (1'b0),
     .mbist_clear (1'b0),
-    .mbist_fail  (mbist_fail)
+    .mbist_fail  (mbist_fail),
+    .mbist_idle  (mbist_idle)
   );
 
   // ---------------------------------------------------------------------------

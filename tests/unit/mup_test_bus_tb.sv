@@ -68,6 +68,7 @@ module mup_test_bus_tb;
     .pipe_mbist_data    (pipe_mbist_data),
     .pipe_mbist_clear   (pipe_mbist_clear),
     .pipe_mbist_fail    (pipe_mbist_fail),
+    .pipe_mbist_idle    ({PIPES{1'b1}}),
     .shadow_mbist_valid (shadow_mbist_valid),
     .shadow_mbist_write (shadow_mbist_write),
     .shadow_mbist_addr  (shadow_mbist_addr),
