@@ -56,19 +56,19 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
 # Test modes
 # -----------------------------------------------------------------------------
 
-# scan_mode and mbist_mode are TAP registers, with copies synchronized into
-# the core clock that drive the pipes and collars. Each register stores the
-# value and drives its complement on QN, so the case values on QN are inverted.
+# scan_mode is a TAP register, with a copy synchronized into the core clock
+# that drives the pipes and collars. Each register stores the value and
+# drives its complement on QN, so the case values on QN are inverted.
+# mbist_mode is held in no mode: it switches while traffic flows, so its
+# crossing into the core clock and the paths from its synchronized copy to
+# the pipes and the top's own loads are timed in every mode.
 set scan_mode_pin  [get_pins {u_tap.scan_mode*/QN u_test_bus.u_mode_sync.stage2*0*/QN}]
-set mbist_mode_pin [get_pins {u_tap.mbist_mode*/QN u_test_bus.u_mode_sync.stage2*1*/QN}]
 
 if {$mode eq "func"} {
   # Functional mode: chains off
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode: scan_mode registers hold 0, macro outputs not bypassed
   set_case_analysis 1 $scan_mode_pin
-  # Functional mode: mbist_mode registers hold 0, lanes own the macros
-  set_case_analysis 1 $mbist_mode_pin
 }
 
 if {$mode eq "shift"} {
@@ -76,8 +76,6 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   # Scan shift: scan_mode registers hold 1 (IR = SCAN)
   set_case_analysis 0 $scan_mode_pin
-  # Scan shift: mbist_mode registers hold 0, collars idle
-  set_case_analysis 1 $mbist_mode_pin
 }
 
 if {$mode eq "capture"} {
@@ -85,8 +83,6 @@ if {$mode eq "capture"} {
   set_case_analysis 0 [get_ports scan_en]
   # At-speed capture: scan_mode registers hold 1, macro outputs bypassed
   set_case_analysis 0 $scan_mode_pin
-  # At-speed capture: mbist_mode registers hold 0, collars idle
-  set_case_analysis 1 $mbist_mode_pin
 }
 
 if {$mode eq "mbist"} {
@@ -94,8 +90,6 @@ if {$mode eq "mbist"} {
   set_case_analysis 0 [get_ports scan_en]
   # MBIST: scan_mode registers hold 0
   set_case_analysis 1 $scan_mode_pin
-  # MBIST: mbist_mode registers hold 1, collars own the macro ports
-  set_case_analysis 0 $mbist_mode_pin
 }
 
 # -----------------------------------------------------------------------------

@@ -37,13 +37,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # Test modes
 # -----------------------------------------------------------------------------
 
+# mbist_mode switches while traffic flows and is registered at its pin, so
+# it is timed as a bus input in every mode, and func and mbist hold the same
+# test controls.
 if {$mode eq "func"} {
-  # Functional mode: chains, scan bypass and collars all off
+  # Functional mode: chains and scan bypass off
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode: macro outputs not bypassed
   set_case_analysis 0 [get_ports scan_mode]
-  # Functional mode: lanes own the macro ports
-  set_case_analysis 0 [get_ports mbist_mode]
 }
 
 if {$mode eq "shift"} {
@@ -51,8 +52,6 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   # Scan shift: test mode from the TAP holds the macro bypass
   set_case_analysis 1 [get_ports scan_mode]
-  # Scan shift: the collars stay idle
-  set_case_analysis 0 [get_ports mbist_mode]
 }
 
 if {$mode eq "capture"} {
@@ -60,8 +59,6 @@ if {$mode eq "capture"} {
   set_case_analysis 0 [get_ports scan_en]
   # At-speed capture: macro outputs come from the bypass registers
   set_case_analysis 1 [get_ports scan_mode]
-  # At-speed capture: the collars stay idle
-  set_case_analysis 0 [get_ports mbist_mode]
 }
 
 if {$mode eq "mbist"} {
@@ -69,16 +66,12 @@ if {$mode eq "mbist"} {
   set_case_analysis 0 [get_ports scan_en]
   # MBIST: macro outputs read directly by the collars
   set_case_analysis 0 [get_ports scan_mode]
-  # MBIST: the collars own the macro ports
-  set_case_analysis 1 [get_ports mbist_mode]
 }
 
 if {$mode eq "flow"} {
   # Layout only: scan_mode is static within every mode and held by case
   # analysis at sign-off, so its fan-out to the macro bypass is not timed
   set_false_path -from [get_ports scan_mode]
-  # Layout only: mbist_mode is static likewise, and reaches every collar
-  set_false_path -from [get_ports mbist_mode]
 }
 
 # -----------------------------------------------------------------------------

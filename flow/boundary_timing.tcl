@@ -28,8 +28,8 @@ set classes {
   rx_ready  to   {rx*_ready}
   tx_data   to   {tx*_valid tx*_sop tx*_eop tx*_mty* tx*_data* tx*_side*}
   tx_ready  from {tx*_ready}
-  bus_in    thru {cfg_req_ready tbl_wr_valid tbl_wr_cmd tbl_wr_data* ack_* core_rst_n mbist_valid mbist_write
-                  mbist_addr* mbist_data mbist_clear}
+  bus_in    thru {cfg_req_ready tbl_wr_valid tbl_wr_cmd tbl_wr_data* ack_* core_rst_n mbist_mode mbist_valid
+                  mbist_write mbist_addr* mbist_data mbist_clear}
   bus_out   thru {cfg_req_valid cfg_req_last cfg_req_data* tbl_wr_done mbist_fail* mbist_idle core_rst_done}
 }
 set side [expr {$corner eq "SS" ? "max" : "min"}]

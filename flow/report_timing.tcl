@@ -45,6 +45,49 @@ puts $report "stage [file tail $::env(STAGE_DB)], mode $::env(SIGNOFF_MODE), $fl
 puts $report "worst setup slack [format %.1f [sta::worst_slack -max]] ps"
 puts $report "total negative slack [format %.0f [sta::total_negative_slack -max]] ps"
 puts $report "worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+
+# -----------------------------------------------------------------------------
+# mbist_mode switch
+# -----------------------------------------------------------------------------
+
+# mbist_mode switches while traffic flows, so its path from the top's
+# synchronizer to each pipe's pin register, and that register's fan-out,
+# must have setup and hold checks in every mode. A group without them
+# reads untimed, and one whose pins are missing reads no pins.
+proc mode_switch_line {report what args} {
+  foreach pins $args {
+    if {![llength [lindex $pins 1]]} {
+      puts $report "mbist_mode $what: no pins"
+      return
+    }
+  }
+  set options {}
+  foreach pins $args {
+    lappend options [lindex $pins 0] [lindex $pins 1]
+  }
+  set line "mbist_mode $what:"
+  foreach side {max min} check {setup hold} {
+    set paths [find_timing_paths -path_delay $side {*}$options -sort_by_slack]
+    if {[llength $paths]} {
+      append line [format " %s %.1f ps" $check [get_property [lindex $paths 0] slack]]
+    } else {
+      append line " $check untimed"
+    }
+  }
+  puts $report $line
+}
+
+if {[llength [get_ports -quiet mbist_mode]]} {
+  mode_switch_line $report "pin to register" [list -from [get_ports mbist_mode]]
+  mode_switch_line $report "register fan-out" [list -through [get_pins -quiet test_mode*/QN]]
+} else {
+  set synchronized [get_pins -quiet u_test_bus.u_mode_sync.stage2*1*/QN]
+  mode_switch_line $report "synchronizer fan-out" [list -through $synchronized]
+  foreach pipe {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {
+    mode_switch_line $report "synchronizer to $pipe" [list -through $synchronized] \
+      [list -to [get_pins -quiet $pipe/mbist_mode]]
+  }
+}
 close $report
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary >> $::env(REPORT_FILE)
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $::env(REPORT_FILE)

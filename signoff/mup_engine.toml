@@ -69,7 +69,8 @@ reason = "scan chains are stitched after global placement, which joins each pipe
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist.done", "u_reset.top_release", "u_tap.mbist_start_toggle", "u_test_bus.fail", "u_test_bus.busy"]
+from   = ["u_mbist.done", "u_reset.top_release", "u_tap.mbist_start_toggle", "u_tap.mbist_mode", "u_test_bus.fail",
+          "u_test_bus.busy"]
 reason = "MBIST start and mode into core_clk, and done, busy, core-in-reset and the fail bits into tck, each bit from one flop through two; the fail bits are steady before done rises"
 
 [[crossing]]

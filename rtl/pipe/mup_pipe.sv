@@ -86,6 +86,7 @@ module mup_pipe
   logic [63:0] table_data;
   logic        ack_valid_q;
   logic [31:0] ack_data_q;
+  logic        test_mode;
   logic        test_valid;
   logic        test_write;
   logic [10:0] test_addr;
@@ -113,6 +114,7 @@ module mup_pipe
     table_cmd  <= tbl_wr_cmd;
     table_data <= tbl_wr_data;
     ack_data_q <= ack_data;
+    test_mode  <= mbist_mode;
     test_write <= mbist_write;
     test_addr  <= mbist_addr;
     test_data  <= mbist_data;
@@ -142,7 +144,7 @@ module mup_pipe
     .tbl_wr_cmd   (table_cmd),
     .tbl_wr_data  (table_data),
     .tbl_wr_done  (table_done),
-    .mbist_mode   (mbist_mode),
+    .mbist_mode   (test_mode),
     .tw_go        (tw_go),
     .tw_target    (tw_target),
     .tw_way       (tw_way),
@@ -204,7 +206,7 @@ module mup_pipe
     .src_v6      (src_v6),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
-    .mbist_mode  (mbist_mode),
+    .mbist_mode  (test_mode),
     .mbist_valid (test_valid),
     .mbist_write (test_write),
     .mbist_addr  (test_addr),

@@ -55,8 +55,10 @@ module mup_test_bus
   // Modes into core_clk
   // ---------------------------------------------------------------------------
 
-  // Both modes are static while they last. These synchronizer registers hold
-  // scan_mode itself and must stay off the scan chains.
+  // scan_mode is static while its mode lasts. mbist_mode switches while
+  // traffic flows, and each pipe registers it at its pin. These
+  // synchronizer registers hold scan_mode itself and must stay off the scan
+  // chains.
   logic [1:0] mode_sync;
 
   mup_sync #(
