@@ -77,7 +77,7 @@ reason = "MBIST start and mode into core_clk, and done, busy, core-in-reset and 
 scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_reset.sync_first"]
-reason = "the core reset asserts asynchronously and is released through the top's synchronizer"
+reason = "the core reset pin is sampled as data by the top's two-flop synchronizer, so its assertion and its release both take effect through it, two clock edges late; every core register resets synchronously"
 
 [[crossing]]
 scheme = "other"
