@@ -69,14 +69,15 @@ reason = "scan chains are stitched after global placement, which joins each pipe
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist.done", "u_reset.top_release", "u_tap.mbist_start_toggle", "u_test_bus.fail", "u_test_bus.busy"]
+from   = ["u_mbist.done", "u_reset.top_release", "u_tap.mbist_start_toggle", "u_tap.mbist_mode", "u_test_bus.fail",
+          "u_test_bus.busy"]
 reason = "MBIST start and mode into core_clk, and done, busy, core-in-reset and the fail bits into tck, each bit from one flop through two; the fail bits are steady before done rises"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_reset.sync_first"]
-reason = "the core reset asserts asynchronously and is released through the top's synchronizer"
+reason = "the core reset pin is sampled as data by the top's two-flop synchronizer, so its assertion and its release both take effect through it, two clock edges late; every core register resets synchronously"
 
 [[crossing]]
 scheme = "other"

@@ -47,6 +47,7 @@ module mup_pipe
   input  logic                 mbist_data,
   input  logic                 mbist_clear,
   output logic [5*LANES-1:0]   mbist_fail,
+  output logic                 mbist_idle,
 
   input  logic                 scan_en,
   input  logic                 scan_mode,
@@ -85,6 +86,7 @@ module mup_pipe
   logic [63:0] table_data;
   logic        ack_valid_q;
   logic [31:0] ack_data_q;
+  logic        test_mode;
   logic        test_valid;
   logic        test_write;
   logic [10:0] test_addr;
@@ -112,6 +114,7 @@ module mup_pipe
     table_cmd  <= tbl_wr_cmd;
     table_data <= tbl_wr_data;
     ack_data_q <= ack_data;
+    test_mode  <= mbist_mode;
     test_write <= mbist_write;
     test_addr  <= mbist_addr;
     test_data  <= mbist_data;
@@ -141,7 +144,7 @@ module mup_pipe
     .tbl_wr_cmd   (table_cmd),
     .tbl_wr_data  (table_data),
     .tbl_wr_done  (table_done),
-    .mbist_mode   (mbist_mode),
+    .mbist_mode   (test_mode),
     .tw_go        (tw_go),
     .tw_target    (tw_target),
     .tw_way       (tw_way),
@@ -165,6 +168,7 @@ module mup_pipe
   logic [1:0]                   cmd_short;
   logic [1:0][1:0]              cmd_free;
   logic [9:0]                   lane_fail;
+  logic [1:0]                   lane_idle;
 
   assign lane_ack = {ack_valid_q & ack_data_q[31], ack_valid_q & ~ack_data_q[31]};
 
@@ -204,13 +208,14 @@ module mup_pipe
     .src_v6      (src_v6),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
-    .mbist_mode  (mbist_mode),
+    .mbist_mode  (test_mode),
     .mbist_valid (test_valid),
     .mbist_write (test_write),
     .mbist_addr  (test_addr),
     .mbist_data  (test_data),
     .mbist_clear (test_clear),
-    .mbist_fail  (lane_fail[4:0])
+    .mbist_fail  (lane_fail[4:0]),
+    .mbist_idle  (lane_idle[0])
   );
 
   // A second lane instance and its rx1_*/tx1_* ports come back with LANES = 2
@@ -219,6 +224,7 @@ module mup_pipe
     assign cmd_data[1]    = '0;
     assign cmd_short[1]   = 1'b0;
     assign lane_fail[9:5] = '0;
+    assign lane_idle[1]   = 1'b1;
   end
 
   // ---------------------------------------------------------------------------
@@ -251,10 +257,12 @@ module mup_pipe
       cfg_req_valid <= 1'b0;
       tbl_wr_done   <= 1'b0;
       mbist_fail    <= '0;
+      mbist_idle    <= 1'b0;
     end else begin
       cfg_req_valid <= request_valid;
       tbl_wr_done   <= table_done;
       mbist_fail    <= lane_fail[5*LANES-1:0];
+      mbist_idle    <= &lane_idle;
     end
   end
 

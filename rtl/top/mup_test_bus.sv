@@ -40,6 +40,7 @@ module mup_test_bus
   output logic [PIPES-1:0]              pipe_mbist_data,
   output logic [PIPES-1:0]              pipe_mbist_clear,
   input  logic [MACROS_PIPE*PIPES-1:0]  pipe_mbist_fail,
+  input  logic [PIPES-1:0]              pipe_mbist_idle,
 
   // Shadow banks
   output logic                          shadow_mbist_valid,
@@ -54,8 +55,10 @@ module mup_test_bus
   // Modes into core_clk
   // ---------------------------------------------------------------------------
 
-  // Both modes are static while they last. These synchronizer registers hold
-  // scan_mode itself and must stay off the scan chains.
+  // scan_mode is static while its mode lasts. mbist_mode switches while
+  // traffic flows, and each pipe registers it at its pin. These
+  // synchronizer registers hold scan_mode itself and must stay off the scan
+  // chains.
   logic [1:0] mode_sync;
 
   mup_sync #(
@@ -110,7 +113,9 @@ module mup_test_bus
   end
 
   // The first operation waits until mbist_mode has been set for 64 cycles,
-  // so the sequencer has finished its command and the lanes have closed.
+  // so the sequencer has finished its command and the lanes have closed,
+  // and until every pipe reports that no packet it holds still reads its
+  // tables.
   localparam int SETTLE_BITS = 6;
 
   logic [SETTLE_BITS-1:0] mode_age;
@@ -126,7 +131,17 @@ module mup_test_bus
     end
   end
 
-  assign start = start_held & mode_settled;
+  logic [PIPES-1:0] pipe_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_idle <= '0;
+    end else begin
+      pipe_idle <= pipe_mbist_idle;
+    end
+  end
+
+  assign start = start_held & mode_settled & (&pipe_idle);
 
   // ---------------------------------------------------------------------------
   // Operation broadcast
