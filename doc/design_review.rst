@@ -154,8 +154,8 @@ Tumen-MUP Table Update Protocol Model.
        and a rewrite of its path row to a new peer with the same locator, and
        leaves for the new peer.
      - serious
-     - A path row write turns every packet between its entry read and its
-       row read into a miss with status 0x15
+     - A path row write turns every hit packet of that row between its
+       entry read and its row read into a miss with status 0x15
      - bench ``inflight``
    * - S2
      - Two keys with equal TEID and fingerprint share only their way-1 slot,

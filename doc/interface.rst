@@ -171,8 +171,9 @@ port's register.
 
 Table 2 lists the ports of ``mup_pipe`` that differ from the engine's. Its
 lane ports are ``rx0_*`` and ``tx0_*`` as in Table 1, and ``scan_in`` and
-``scan_out`` are 16 bits. Every port of Table 2 but ``mbist_mode`` and
-``scan_mode`` has a flop at both ends. The pipe has no TAP ports.
+``scan_out`` are 16 bits. Every port of Table 2 but ``scan_mode`` has a flop
+at both ends, and the top's end of ``mbist_mode`` is the second flop of its
+synchronizer. The pipe has no TAP ports.
 
 .. list-table:: Table 2. mup_pipe ports
    :header-rows: 1
@@ -259,9 +260,10 @@ lane ports are ``rx0_*`` and ``tx0_*`` as in Table 1, and ``scan_in`` and
    * - ``mbist_mode``
      - in
      - 1
-     - static
+     - ``core_clk``
      -
-     - Collars own the macro ports and the lanes are closed
+     - Collars own the macro ports and the lanes are closed. Registered at
+       the pin
    * - ``mbist_valid``
      - in
      - 1
@@ -298,6 +300,14 @@ lane ports are ``rx0_*`` and ``tx0_*`` as in Table 1, and ``scan_in`` and
      - ``core_clk``
      - 0
      - Sticky fail bit per macro (6.3)
+   * - ``mbist_idle``
+     - out
+     - 1
+     - ``core_clk``
+     - 0
+     - 1 while the lane holds no beat before admission and no head up to its
+       path row read, apart from a head whose second beat has not been taken
+       (Table 16, case 7)
    * - ``scan_mode``
      - in
      - 1
@@ -318,10 +328,13 @@ beat that has not been taken. On transmit, the engine keeps an offered beat and
 on every cycle. No beat is lost or sent twice.
 
 The first beat of a packet has ``sop``, the last ``eop``, and a one-beat packet
-both. Every beat without ``eop`` is full. After a core reset, and while no
-packet is open, a received beat without ``sop`` is dropped. Packets leave a
-lane in the order in which they arrived, with acknowledgment packets between
-them, and never change lanes.
+both. Every beat without ``eop`` is full. A packet is open at a lane's receive
+port from its ``sop`` beat until its ``eop`` beat, and no packet is open after
+a core reset. A beat without ``sop`` that arrives while no packet is open is
+taken like any other beat and then dropped, and nothing leaves for it. This
+holds too for the rest of a packet that a core reset cut. Packets leave a lane
+in the order in which they arrived, with acknowledgment packets between them,
+and never change lanes.
 
 ``rx*_ready`` is 0 while the lane is closed (core reset, initialization sweep,
 MBIST mode), while it counts four configuration commands, while its two-entry
@@ -330,7 +343,9 @@ sequencer), and while its two-entry receive skid is full. A lane counts a
 command from the edge that takes its head until its acknowledgment beat
 enters the lane pipeline, 12 cycles before that beat leaves with
 ``tx*_ready`` at 1. A command head taken on an edge counts in both limits from
-that edge on.
+that edge on. A head beat with EtherType 0x88B5, behind a tag too, counts so on
+that edge even when its frame is too short to be a configuration packet (4.4),
+and can then hold ``rx*_ready`` at 0 for one cycle.
 
 The pipeline stalls once both entries of the lane's output skid are full, and
 not before, so the lane goes on taking beats for some cycles after
@@ -362,6 +377,12 @@ extra slot, and leaves at edge 14 unless it also waits for a reservation. A
 packet's output beats follow each other on consecutive cycles unless its input
 had a gap or ``tx*_ready`` fell.
 
+An acknowledgment packet is admitted only between packets. One that returns
+while a packet is open at admission waits for that packet's ``eop`` beat, and
+the packet's beats are still taken one a cycle. When they are taken on
+consecutive cycles, the packet gains no beat and ``tx*_ready`` stays 1, the
+acknowledgment leaves 14 cycles after the ``eop`` beat is taken.
+
 A gap inside a packet (``rx*_valid`` low between its ``sop`` and ``eop``) is
 legal. The packet then leaves later by the length of the gap, with the same
 content. The lane holds a head whose second beat has not arrived, and holds a
@@ -382,9 +403,10 @@ cycle in place of the beat it does not need.
 A lane sorts each packet at its head into uplink, downlink, configuration or
 other. A packet is a candidate of a class only when every field of Table 3 or
 Table 5 matches and the frame is at least ``off`` plus the class's header
-length plus one byte long. Anything else passes unchanged with status 0x00. The
-received IPv4 header checksum and UDP checksum are not checked. Output length
-fields are computed modulo 65,536, and only a downlink packet with an inner
+length plus one byte long. A packet is a configuration packet only when its
+first beat holds the whole EtherType 0x88B5 within the frame (4.4). Anything
+else passes unchanged with status 0x00. The received IPv4 header checksum and
+UDP checksum are not checked. Output length fields are computed modulo 65,536, and only a downlink packet with an inner
 length above 65,491 exceeds 65,535 in one of them.
 
 4.2 Uplink
@@ -499,11 +521,16 @@ inner packet unchanged.
 4.4 Configuration packet
 ------------------------
 
-A configuration packet has EtherType 0x88B5. Its 44 command bytes (5.1) stand
-at ``off + 2`` to ``off + 45`` in the first beat, and bytes ``off`` and
-``off + 1`` and every later beat are ignored. The lane consumes the packet,
-nothing leaves for it, and the acknowledgment packet of 5.1 follows on the same
-lane.
+A configuration packet has EtherType 0x88B5, and its frame holds that
+EtherType whole, so it is at least 14 bytes long, or 18 bytes behind a tag. A
+shorter frame is of class other, also when 0x8100 or 0x88B5 lies partly in the
+empty bytes of its beat. The 44 command bytes (5.1) stand at ``off + 2`` to
+``off + 45`` in the first beat, and bytes ``off`` and ``off + 1`` and every
+later beat are ignored. Command bytes past the frame's end are read as 0. A
+first beat that ends before ``off + 46`` (a frame below 60 bytes untagged, or
+below 64 bytes tagged) is refused with status 5 (Table 9). The lane consumes
+the packet, nothing leaves for it, and the acknowledgment packet of 5.1
+follows on the same lane.
 
 4.5 Returned status
 -------------------
@@ -538,7 +565,8 @@ A candidate takes the first status that applies in this order: 0x14, 0x16,
    * - 0x14
      - Outer headers recognised, inner version not 4 or 6 (uplink)
    * - 0x15
-     - Path row rewritten while the packet was in flight (7, case 3)
+     - The path row that the packet's entry names was rewritten while the
+       packet was in flight (7, case 3)
    * - 0x16
      - IP length field shorter than the headers
    * - 0x20
@@ -601,7 +629,7 @@ command writes nothing.
    * - 5
      - bad command
      - Operation not 1 to 4, pipe above 3 (1, 2), row above 63 (1, 2, 3), or
-       a first beat that ends before the last command byte
+       a first beat that ends before the last command byte (4.4)
      - all, first
    * - 7
      - shadow uncorrectable
@@ -634,6 +662,12 @@ command writes nothing.
      - ok
      - Done
      - all, last
+
+A command whose first beat ends before its last command byte is acknowledged
+with status 5 whatever its operation. Its acknowledgment packet carries the
+operation and the tag as the frame holds them, with every byte past the
+frame's end read as 0. An operation outside 1 to 4, including 0 from a frame
+that ends before ``off + 3``, is returned as operation 0.
 
 The row compare is on the peer's and the locator's contributions to the
 16-bit fingerprint and to the 8-bit ``idx0`` (Tumen-MUP Engine Specification,
@@ -671,7 +705,9 @@ and sideband ``{8'h20, 56'b0}``. It is untagged.
 
 A command crosses from the pipe to the top as 7 words of 64 bits, marked by
 ``cfg_req_valid``, with ``cfg_req_last`` on the seventh. Word 0 is
-``{63'b0, lane in pipe}``, and the lane bit is always 0. Word ``n`` (1 to 6)
+``{62'b0, short, lane in pipe}``. The lane bit is always 0, and ``short`` is 1
+when the command's first beat ends before its last command byte, which the
+sequencer refuses with status 5. Word ``n`` (1 to 6)
 holds command bytes ``8n - 8`` to ``8n - 1``, the first in bits 63:56, and
 word 6 ends in four zero bytes. The top takes every word with
 ``cfg_req_valid`` = 1, and after it lowers ``cfg_req_ready`` it must still
@@ -727,8 +763,8 @@ Table 12 gives the operations. Entry and path row data are codewords
      - Staging bits 127:0 become the IPv6 source and 159:128 the IPv4 source
    * - 5
      - sweep
-     - Write zero codewords to every word of the lane's tables, 256 cycles,
-       lane closed
+     - Write zero codewords to every word of the lane's tables and clear
+       both source addresses, 256 cycles, lane closed
    * - 6
      - open
      - The lane may raise ``rx*_ready``
@@ -817,23 +853,32 @@ Capture-DR loads the status, and Update-DR writes the mode and start bits.
    * - 1
      - start
      - Reads 1 while a march runs. Writing 1 with mode 1 starts a march,
-       ignored while the core is in reset or a march runs
+       ignored while the core is in reset or a march runs. A start waits as
+       Table 16, case 7, gives, and the bit reads 0 until it is taken
    * - 2
      - done
-     - Reads 1 once a march has ended, cleared by the next start and by core
-       reset
+     - Reads 1 once a march has run to its end, cleared when the next start
+       is taken and by core reset. A march ended by mode 0 leaves it 0
    * - 3
      - core_in_reset
      - Reads the synchronized core reset state
    * - 26:4
      - fail
-     - Reads fail bits 22 to 0, cleared at each start and by core reset
+     - Reads fail bits 22 to 0, cleared when a start is taken and by core
+       reset. After a march ended by mode 0 they keep the marks that the
+       march made
 
-A march is March C- over addresses 0 to 2047 (10 operations a word) and ends
-with ``done`` at most 20,600 cycles after its start is taken. The fail bit of
-macro number ``m`` is bit ``m``. Pipe ``p`` gives ``5p`` plus 0 (uplink way
-0), 1 (uplink way 1), 2 (downlink way 0), 3 (downlink way 1) or 4 (path
-table), and shadow bank ``k`` gives ``20 + k``.
+A march is March C- over addresses 0 to 2047 (10 operations a word). Its
+start is taken once ``mbist_mode`` has been 1 for 64 cycles and no lane holds
+a packet that can still read its tables (Table 16, case 7), and ``done`` rises
+at most 20,600 cycles after the later of the two. A lane that ``tx*_ready``
+holds cannot move its packets, so it delays the start and the bound with it.
+The fail bit of macro number ``m`` is bit ``m``. Pipe ``p`` gives ``5p`` plus
+0 (uplink way 0), 1 (uplink way 1), 2 (downlink way 0), 3 (downlink way 1) or
+4 (path table), and shadow bank ``k`` gives ``20 + k``.
+
+Writing mode 0 ends a march at once. The start bit then reads 0 and ``done``
+stays 0 for that march, and a later start with mode 1 runs a whole march.
 
 6.3 MBIST bus
 -------------
@@ -844,7 +889,9 @@ operation a cycle, and each collar acts on an operation only when
 ``mbist_addr`` is below its macro's depth. A read compares every bit of the
 word with ``mbist_data`` and sets the macro's sticky fail bit on a mismatch.
 A pipe's ``mbist_fail`` holds its uplink way 0, uplink way 1, downlink way 0,
-downlink way 1 and path table in bits 0 to 4.
+downlink way 1 and path table in bits 0 to 4. Each pipe returns
+``mbist_idle`` on the same bus, and the first operation of a march waits for
+it (Table 16, case 7).
 
 7 Requests that meet
 ====================
@@ -879,10 +926,11 @@ resource, or states that the order is free.
        from two lanes give 0 and 1 in a free order.
    * - 3. Path row write against sessions and packets in flight
      - The write is refused with status 4 while any session acknowledged 0
-       and not yet deleted names the row. A packet whose entry read comes
-       before the write and whose row read comes after it leaves unchanged
-       with status 0x15, and a packet that read its row before leaves
-       translated with the old row. A testbench that does not track stage
+       and not yet deleted names the row. A hit packet whose entry names the
+       written row, whose entry read comes before the write and whose row
+       read comes after it leaves unchanged with status 0x15, and a packet
+       that read its row before leaves translated with the old row. A write
+       marks no packet of another row. A testbench that does not track stage
        positions must accept either outcome for a packet whose row read is
        within 2 cycles of the write, and must never see a packet translated
        with a row written after its session was deleted. A source address
@@ -914,20 +962,33 @@ resource, or states that the order is free.
    * - 7. MBIST against traffic
      - Every ``rx*_ready`` is 0 within 16 ``core_clk`` cycles of the
        Update-DR that sets ``mbist_mode``, which crosses two synchronizer
-       flops and the registers of the test bus and the lane.
-       Packets already accepted leave normally. The sequencer finishes the
-       command it is serving and takes no other until the lanes reopen, and
-       commands queued in the lanes are served afterwards against the swept
-       tables. Acknowledgment packets still leave on closed lanes. The first
-       march operation comes 64 cycles or more after ``mbist_mode`` rises.
-       When it falls, every table is swept and the lanes open with no session
-       and no path row. Every ``rx*_ready`` rises within 2,500 cycles of the
-       Update-DR that clears ``mbist_mode``.
+       flops, the pipe's pin register and the lane's register. The first
+       march operation comes 64 cycles or more after ``mbist_mode`` rises,
+       and only once no lane holds a beat before admission or a head up to
+       its path row read. A lane that ``tx*_ready`` holds cannot move its
+       packets, and the march waits for them. Packets already accepted
+       therefore leave with their tables as they stood, except a packet of
+       two or more beats whose second beat was not taken before the lane
+       closed. That packet does not hold the march back. It waits in the lane
+       through the march and the sweep, and is looked up when its second
+       beat is taken after the lanes reopen, against the tables as they
+       stand then. A packet whose first two beats were taken is looked up
+       before the march, and its later beats follow after the lanes reopen.
+       The sequencer finishes the command it is serving and takes no other
+       until the lanes reopen, and commands queued in the lanes are served
+       afterwards against the swept tables. Acknowledgment packets still
+       leave on closed lanes, except that one queued behind a packet whose
+       ``eop`` beat was not taken before the lane closed waits for that beat
+       (3.2), which comes only after the lanes reopen. When ``mbist_mode``
+       falls, the march ends at once, every table is swept and the lanes
+       open with no session, no path row and both source addresses 0. Every
+       ``rx*_ready`` rises within 2,500 cycles of the Update-DR that clears
+       ``mbist_mode``.
    * - 8. Core reset in mid-packet
      - A packet partly received is dropped, a packet partly sent stops
        without its ``eop`` beat, and nothing accepted before the reset leaves
-       after it. After the reset, a lane takes beats only from a ``sop``
-       beat on.
+       after it. After the reset, a lane drops every beat before the next
+       ``sop`` beat (3.1).
    * - 9. TAP reset in mid-packet
      - No effect on traffic unless ``mbist_mode`` was 1 (case 7).
 
@@ -948,8 +1009,8 @@ every pipe, sweeps the shadow and the tables, and opens the lanes. Every
 ``rx*_ready`` rises within 2,500 cycles of ``core_rst_n`` rising unless
 ``mbist_mode`` is 1. The tables then hold no session and no path row, and
 both source addresses are 0. A beat offered in the first cycle in which
-``rx*_ready`` is 1 is taken and handled as any other, and a configuration
-packet taken then is served.
+``rx*_ready`` is 1 is taken and handled as any other (a beat without ``sop``
+is dropped, 3.1), and a configuration packet taken then is served.
 
 8.2 TAP reset alone
 -------------------

@@ -75,7 +75,7 @@ bytes, or 18 behind one 802.1Q tag).
                      session container                             64 (IPv6)
    Downlink          IPv6 to a SID with function 0x0044 or         64 (SRH),      44 (IPv4),
                      0x0066, with or without a one-segment SRH     40 (none)      64 (IPv6)
-   Configuration     EtherType 0x88B5                              whole packet   none
+   Configuration     EtherType 0x88B5 within the frame             whole packet   none
    Other             anything else                                 0              0
    ================  ============================================  =============  ================
 
@@ -111,7 +111,7 @@ stage valid.
    3      read         both ways of the uplink or downlink table, behind the collar's test mux
    4      check        syndromes, compare of TEID or argument and fingerprint
    5      select       correction, way select, path row address, write-back request
-   6      row          path row read and registered
+   6      row          path row read and registered, path row mark
    7      confirm      row syndromes, compare of the full peer (uplink) or locator (downlink)
    8-9    build        new header, EtherType, lengths, IPv4 header checksum
    10-11  realign      splice at the L3 offset, up to 64 bytes removed and 64 inserted
@@ -149,14 +149,17 @@ come within two edges, to give a write-back that has waited 16 cycles its
 port, and to free an output slot for an acknowledgment beat. ``rx*_ready``
 comes from a flop. It falls in the second cycle after the eop beat of a
 packet that gains a beat and before each reserved slot, so that an accepted
-head never waits more than two cycles in the skid.
+head never waits more than two cycles in the skid. An acknowledgment beat is
+admitted only between packets, so it reserves no slot while a packet stays
+open at admission. The packet's beats go on at one a cycle, and the
+acknowledgment takes the first free slot after its eop beat.
 
 The flop decides one edge before the beat that it admits, while the beat
 taken on the same edge is still on the wires. Its class is therefore read at
-the pins (EtherType, behind a tag too), and a command head counts against the
-command register and the acknowledgment limit from that edge on. The two
-decisions, with and without a command head arriving, are made from the
-registers, and the pins only select between them.
+the pins (EtherType, behind a tag too, without the frame's length), and a
+command head counts against the command register and the acknowledgment limit
+from that edge on. The two decisions, with and without a command head
+arriving, are made from the registers, and the pins only select between them.
 
 A path row write under a one-beat downlink stream costs the lane two held
 heads, five edges apart. Its free edge is the first held head's bubble when
@@ -319,8 +322,12 @@ therefore never restore a deleted or replaced entry.
 A path row write can find packets in flight whose session it no longer
 serves. On the edge where it is applied, every hit packet in stages 3 to 5
 whose entry names that row is marked, stalled or not, and leaves unchanged with
-status 0x15. The mark register is written under stall. A packet in stage 6 has
-read its row and is not marked.
+status 0x15. Packets of other rows are not marked. Because the row is known
+only once stage 5 has selected the way, each of stages 3 to 5 keeps the set of
+path rows written since its packet's entry read, one bit for each of the 64
+rows, written under stall and passed on with the packet. Stage 5 reads the bit
+of each way's row, and stage 6 turns a passed status into 0x15. A packet in
+stage 6 has read its row and is not marked.
 
 An uncorrectable table or path word is a miss with status 0x12, and nothing is
 written back.
@@ -386,7 +393,8 @@ After a core reset and after MBIST, the top writes a zero codeword into every
 shadow word (2048 cycles) and sends a sweep command to every pipe, which writes
 zero codewords into every word of the lane's tables (256 cycles). The top then
 sends the open command, and each pipe raises ``rx*_ready``. Every session and
-path row is gone after a sweep.
+path row is gone after a sweep, and the sweep command also clears both source
+addresses.
 
 6 Clocks, modes and resets
 ==========================
@@ -409,11 +417,16 @@ Table 7 lists the clocks. Setup uncertainty is 20 ps and hold uncertainty
 
 The modes are ``func``, ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1),
 ``capture`` (``scan_en`` = 0, ``scan_mode`` = 1) and ``mbist``
-(``mbist_mode`` = 1). ``scan_mode`` and ``mbist_mode`` come from TAP registers
-and are static while a mode lasts. The top brings ``mbist_mode`` and the
-MBIST start into ``core_clk`` through synchronizers, and the core-in-reset bit
-into ``tck`` the same way, and so do done and the fail bits. The fail bits are
-steady once done has risen, so they are read after the synchronized done.
+(``mbist_mode`` = 1). ``scan_mode`` and ``mbist_mode`` come from TAP
+registers. ``scan_mode`` is static while a mode lasts, and the constraints
+hold it in each mode. ``mbist_mode`` switches while traffic flows. The top
+brings it and the MBIST start into ``core_clk`` through synchronizers, and
+each pipe registers ``mbist_mode`` at its pin. The path from the synchronizer
+to that register and the register's fan-out are timed in every mode, so the
+constraints of ``func`` and ``mbist`` hold the same test controls. The
+core-in-reset bit crosses into ``tck`` the same way, and so do done and the
+fail bits. The fail bits are steady once done has risen, so they are read
+after the synchronized done.
 
 6.2 Core reset
 --------------
@@ -437,9 +450,10 @@ A core reset alone discards everything in flight. Lanes close and
 ``rx*_ready`` falls, packets partly received are dropped, a packet partly sent
 stops without its eop beat, queued commands and the command in the sequencer
 are dropped without acknowledgment, and every table is swept before the lanes
-open again. The TAP is untouched, so the IR, ``scan_mode``, ``mbist_mode`` and
-the MBIST register's mode bit keep their values. The MBIST controller and the
-collars' fail bits are core logic and are cleared.
+open again. Both source addresses are 0 from the reset on. The TAP is
+untouched, so the IR, ``scan_mode``, ``mbist_mode`` and the MBIST register's
+mode bit keep their values. The MBIST controller and the collars' fail bits
+are core logic and are cleared.
 
 6.3 TAP reset
 -------------
@@ -499,10 +513,13 @@ expected background and holds a sticky fail bit. Table 8 gives the march.
 
 The 2048-word macros set the length at 10 operations a word, 20,480 cycles,
 within the limit of 25,000 with room for the broadcast stages and a start
-delay. The controller waits before its first operation until the packets
-already admitted have left, so that they leave with their tables intact. When
-``mbist_mode`` falls, the top sweeps every table and opens the lanes. The
-delays and the bound on ``done`` are given in Tumen-MUP Engine Interface.
+delay. The controller waits before its first operation until no lane holds a
+packet that can still read its tables, so that the packets already admitted
+leave with their tables intact. Each lane registers that it is idle, and each
+pipe returns the AND of its lanes as ``mbist_idle``. When ``mbist_mode``
+falls, the march ends at once, and the top sweeps every table and opens the
+lanes. The delays and the bound on ``done`` are given in Tumen-MUP Engine
+Interface.
 
 7.3 TAP
 -------
@@ -580,9 +597,9 @@ Pipes route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only. Over the pipes the top has only M7, which is vertical, so its east-west
 wiring runs in the strips, about 360 tracks each on M4 and M6. The
 configuration buses take the north strip, and the clock spine, reset, scan and
-MBIST take the south strip. A pipe's control interface is 224 signals, of
+MBIST take the south strip. A pipe's control interface is 225 signals, of
 which 167 are configuration signals (64-bit request and table write words and
-a 32-bit acknowledgment) and 57 are reset, MBIST and scan signals. Only the
+a 32-bit acknowledgment) and 58 are reset, MBIST and scan signals. Only the
 buses of ``u_pipe0`` and ``u_pipe3`` run along a strip past a neighbour, so the
 north strip carries 167 signals over ``u_pipe1`` and ``u_pipe2``. Under each
 pipe the south strip is crossed by its lane's 586 receive wires and the north
@@ -750,7 +767,8 @@ buffer. The buses with a flop at both ends share the cycle between the top's
 flop and wire and the pipe's pin-to-flop path. The longest of them runs from
 the top slot across ``u_pipe1`` to ``u_pipe0``, about 234 um of strip (a
 one-lane pipe's width and two 10 um channels) plus the wire inside the slot,
-so each side takes half a cycle.
+so each side takes half a cycle. The MBIST bus includes ``mbist_mode``, whose
+top end is the second flop of its synchronizer, and ``mbist_idle``.
 
 Minimum budgets are 0 except on ``tx*_ready``. The engine's budget counts
 from its own mean clock arrival, and at FF the early arrival of that

@@ -40,7 +40,7 @@ and bypasses are the specified ones:
 * A write-back is dropped if the sequencer writes its slot after the read.
 * A write-back that has waited holds admission in its own lane.
 * The tx stall freezes every stage register of its lane.
-* A path row write turns the packets between their entry read and their row read into misses (status 0x15).
+* A path row write turns the hit packets of that row between their entry read and their row read into misses (status 0x15).
 
 2 Properties
 ============
