@@ -12,8 +12,8 @@ throughput, power and supply grid as built, and the limits that the chip must
 plan around. Every figure names the run it came from. The figures are those
 of run R15, the build of release 1.1, laid out at commit 85c9734 and judged
 whole by sign-off at commit 1b58a65 (run record R15), which adds spare cells
-and changes the layout's extraction and clock balance. A figure from an
-earlier run names that run. Ports, packets and registers are defined in
+and changes the layout's extraction and clock balance. A figure from another
+run names that run. Ports, packets and registers are defined in
 Tumen-MUP Engine Interface, and the structure behind them in Tumen-MUP Engine
 Specification.
 
@@ -438,7 +438,7 @@ The 2,077 cycles are the bench's figure in its ``resets``, ``workload``,
 gate-level reset run on the routed netlists of R15 gave the same
 (``reset_lanes_open_cycles``). The ``resets`` run measured it again after a
 core reset in traffic. After MBIST the lanes reopen 2,042 cycles after the
-update that clears ``mbist_mode`` (bench ``mbist``, run R15). The tables then
+update that clears ``mbist_mode`` (bench ``mbist``, run R16). The tables then
 hold no session and no path row, and both source addresses are 0, so the
 chip's control plane must reload them. A core reset leaves the TAP
 untouched, and a TAP reset leaves traffic untouched unless ``mbist_mode``
@@ -473,8 +473,9 @@ and their acknowledgment packets (status 0x20 in the sideband) leave on the
 same lane. Ingress must steer every session to the lane of the pipe that
 holds it, named in byte 1 of its session add command. At the peak load with
 minimum-size IPv4 uplinks on every lane (one beat in and two out), the lane
-latency is at most [LAT_PEAK] cycles ([PEAK_RUN]). The project's workload
-(section 8.1) gives at most 14 cycles (bench ``workload``, run R15).
+latency is at most 15 cycles (bench peak, ``make bench-peak``, run R16). The
+project's workload (section 8.1) gives at most 14 cycles (bench
+``workload``, run R16).
 
 7 Throughput
 ============
@@ -493,8 +494,9 @@ them. The 3.0 Tb/s counts output beats. A packet that gains a beat in
 translation owns the extra output slot, so at minimum-size IPv4 uplink
 packets a lane accepts one packet every two cycles while it sends a beat
 every cycle. At that load, with a table change every 32 cycles, the lanes
-send [RATE_PEAK] of transmit beats per cycle ([PEAK_RUN]). The project's
-workload (section 8.1) gives 99.22% (bench ``workload``, run R15).
+send a beat in 99.22% of their cycles (bench peak, ``make bench-peak``, run
+R16). The project's workload (section 8.1) gives 99.22% (bench ``workload``,
+run R16).
 
 8 Power and supply
 ==================

@@ -57,7 +57,7 @@ Update-DR writes bits 0 and 1.
    =====  ================  ==========================================================
    0      mode              reads ``mbist_mode``; every update writes it
    1      start             reads 1 while a march runs; 1 with mode 1 starts a march
-   2      done              reads 1 once a march has ended
+   2      done              reads 1 once a march has run to its end
    3      core_in_reset     reads the synchronized core reset state
    26:4   fail[22:0]        sticky fail bit per macro (Table 8)
    =====  ================  ==========================================================
@@ -192,8 +192,10 @@ capture mode of the constraints set it.
        value on their QN pins (inverted)
    * - ``mbist_mode``
      - 0
-     - ``u_tap.mbist_mode`` and ``u_test_bus.u_mode_sync.stage2[1]``, case
-       value on their QN pins; the collars stay idle
+     - ``u_tap.mbist_mode`` and ``u_test_bus.u_mode_sync.stage2[1]`` hold 0
+       as the TAP leaves them, and the constraints hold no case value on
+       them. Each pipe's pin register ``test_mode`` is a scan flop and takes
+       the pattern's value, so a collar may take its macro in capture
    * - ``scan_en``
      - 0
      - primary input; every flop takes its functional input
@@ -304,17 +306,25 @@ of reset and ``core_clk`` at 678 ps. Through the TAP:
    and 26:4 read 0 too.
 2. Scan mode 1 and start 1. At that Update-DR ``mbist_mode`` rises, every
    ``rx*_ready`` falls within 16 cycles (15 cycles measured, bench ``mbist``,
-   run R15), and the first march operation follows at least 64 cycles after
-   the mode rose. A start is ignored while the core is in reset or a march
-   runs.
+   run R16), and the first march operation follows once the mode has been 1
+   for 64 cycles and no lane holds a packet that can still read its tables.
+   A lane that ``tx*_ready`` holds delays the start until it moves again,
+   and ``done`` is bounded from then (Tumen-MUP Engine Interface, section
+   6.2). While the start waits, start reads 0, and done and the fail bits
+   keep the values of an earlier march. A program that runs a second march
+   without a core reset must therefore see start read 1 or done read 0
+   before it takes done. A start is ignored while the core is in reset or a
+   march runs.
 3. Wait, then poll: scan mode 1 and start 0 and read bit 2 (done). Every
-   Update-DR writes the mode, so each poll must shift mode 1; mode 0 ends
-   MBIST at once.
+   Update-DR writes the mode, so each poll must shift mode 1. Mode 0 ends
+   MBIST at once. A march that has not run to its end stops, start and done
+   read 0, the fail bits keep the marks made so far, and a later start with
+   mode 1 runs a whole march.
 4. Once done reads 1, bits 26:4 hold fail bits 22 to 0, steady after done.
    The march passes when they are all 0.
 5. Scan mode 0 and start 0. The top sweeps every table and the lanes open
-   2,042 cycles after that update (bench ``mbist``, run R15), with no session
-   and no path row.
+   2,042 cycles after that update (bench ``mbist``, run R16), with no
+   session, no path row and both source addresses 0.
 
 A core reset during a march ends it with done 0 and the fail bits cleared.
 
@@ -341,10 +351,10 @@ every bit of each read with the expected background.
 The march is 10 operations a word, 20,480 cycles, and ``done`` rises at most
 20,600 cycles after the start is taken (Tumen-MUP Engine Interface, section
 6.2). From the Update-DR that starts it to the Capture-DR that reads done,
-the bench measured 21,582 cycles (run R15), on the RTL and on the routed
-netlists alike, against the limit of 25,000 cycles. That figure is an upper
-bound that includes the TAP polling: done is seen only at the Capture-DR of a
-poll, and each poll is a register scan at the 20 ns ``tck``.
+the bench measured 21,582 cycles on the RTL (run R16) and on the routed
+netlists (run R15), against the limit of 25,000 cycles. That figure is an
+upper bound that includes the TAP polling: done is seen only at the
+Capture-DR of a poll, and each poll is a register scan at the 20 ns ``tck``.
 
 4.3 Pass, fail and the failing macro
 ------------------------------------
@@ -371,7 +381,7 @@ The first four are ``fakeram_256x128``, the path table ``fakeram7_64x256`` and
 the shadow banks ``fakeram7_2048x39``. The order is that of ``mup_test_bus``,
 which collects ``{shadow fails, pipe 3, ..., pipe 0}`` from the buses that
 ``mup_engine`` connects, and of each pipe's ``mbist_fail[4:0]``. In the
-bench's fault run of R15 a cell stuck at 1 in macro 19 (the path table of
+bench's fault run (run R16) a cell stuck at 1 in macro 19 (the path table of
 ``u_pipe3``) gave fail bits 0x080000, bit 19 alone, and the gate-level fault
 runs on the routed netlists of R15 each found their drawn macro alone:
 seed 1 macro 19 (0x080000), seed 3 macro 21, shadow bank 1 (0x200000), and
@@ -431,7 +441,8 @@ Table 9 gives the constraints held through every pattern.
    Signal                                  Held at
    ======================================  =============================================
    ``scan_mode`` (TAP and synchronized)    1, as constant registers
-   ``mbist_mode`` (TAP and synchronized)   0, as constant registers
+   ``mbist_mode`` (TAP and synchronized)   0, as constant registers, and each
+                                           pipe's pin register is a scan flop
    ``trst_n``, ``tms``, ``tck``            1, 0, 0
    ``core_rst_n``                          constant through the pattern
    ``scan_en``                             0 in capture, 1 in shift
