@@ -172,7 +172,7 @@ ENGINE_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_AGAIN=1 EC
 
 # The ECO stage starts again from the routed and filled database whenever
 # its own scripts change
-ECO_INPUTS_mup_pipe   = flow/eco.tcl flow/extract.tcl $(PNR_ECO_HOOK)
+ECO_INPUTS_mup_pipe   = flow/eco.tcl flow/extract.tcl flow/near_miss.tcl $(PNR_ECO_HOOK)
 ECO_INPUTS_mup_engine = flow/eco.tcl flow/extract.tcl flow/mup_engine/clock_balance.tcl flow/view_insertion.tcl \
                         flow/hold_trim.tcl flow/mup_engine/ready_window.tcl \
                         $(PNR_ECO_HOOK)
@@ -243,9 +243,12 @@ endef
 # repair times tx*_ready against 420 ps, not the layout's 430, and patches
 # take the smaller buffer first, because the engine reads tx*_ready about
 # 17 ps later than the pipe and needs that much of the pipe's setup slack.
+# Endpoints that the repair leaves within 3 ps of zero get threshold swaps on
+# their paths (run R16).
 PIPE_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DONT_USE="$(FLOW_DONT_USE)" \
                     ECO_HOLD_CELLS="HB*xp67_ASAP7*" ECO_HOLD_PATCH="BUFx2_ASAP7_75t_SL:22 BUFx2_ASAP7_75t_R:35" \
-                    READY_LAYOUT_BUDGET=420
+                    READY_LAYOUT_BUDGET=420 ECO_POST_REPAIR="$(PROJECT_ROOT)/flow/near_miss.tcl" \
+                    NEAR_MISS_TARGET=3 NEAR_MISS_SWAPS=40
 $(eval $(call level_final,mup_pipe,pipe,$(PIPE_MACRO_LIBS),$(PIPE_ECO_SETTINGS)))
 $(eval $(call level_final,mup_engine,engine,$(ENGINE_MACRO_LIBS),$(ENGINE_ECO_SETTINGS)))
 
