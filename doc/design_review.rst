@@ -246,8 +246,9 @@ asks, only the specification was corrected.
        misses, and the sequencer's last write is lost.
      - serious
      - A collar takes its macro only for its own operations, and the march
-       starts 64 cycles after ``mbist_mode`` rises
-     - bench ``mbist``
+       starts once ``mbist_mode`` has been set 64 cycles and every pipe
+       reports ``mbist_idle``
+     - bench ``mbist``, ``mbist_held``
    * - L4
      - The smallest frame on the lane is 60 bytes, and a 60-byte downlink
        packet to an IPv4 peer stays one beat, so it loads the lookup every

@@ -52,11 +52,8 @@ engine.
 Every port, packet format, command and status named here is defined to the bit
 in Tumen-MUP Engine Interface. This document gives the structure behind them.
 
-The RTL is frozen from run R13 on, at the sources of commit 23adfad. The
-first freeze (run R11, commit ed5b74f) was reopened for two faults that bench
-runs of run R12 showed, review rows C7 and C8, and for the table write's hold
-that kept the peak workload under its transmit goal (section 3.2). A later
-RTL change needs a reason from a report, a review or a failing test, and its
+The RTL is frozen from run R16 on, at the sources of commit 4eac935. A
+later RTL change needs a reason from a report, a review or a failing test, and its
 commit names it. The outlines of section 8.1 are fixed with it.
 
 2 Function

@@ -88,7 +88,7 @@ Interface) state them as requirements.
 #. The sequencer sends nothing to a pipe between a command word and that command's ``tbl_wr_done``. The staging register then never changes under a waiting command.
 #. A lane holds each configuration command in its two-entry queue from acceptance until its acknowledgment packet has left. The pipe then never holds more than two acknowledgments per lane, and they return in the lane's command order.
 #. A sequencer write to an entry slot, on the edge where it is applied, cancels the write-back request of every packet in stages 3 to 5 that read that slot and drops a queued write-back of it, in both lanes and whether the lane is stalled or not.
-#. A path row write, on the edge where it is applied, marks every hit packet in stages 3 to 5 whose entry names that row, stalled or not. The mark register is written under stall. Stage 6 has read its row and is not marked.
+#. A path row write, on the edge where it is applied, marks every hit packet in stages 3 to 5 whose entry names that row, stalled or not. Each stage keeps the set of rows written since its entry read, written under stall. Stage 6 has read its row and is not marked.
 #. A path row write waits for an edge with no row read in either lane (stage 5 empty or stalled), not for an edge without an entry read.
 #. The top keeps its logic and the pipes' reset asserted for 16 cycles after ``core_rst_n`` rises at its synchronizer, then leaves reset once every ``core_rst_done`` is high. Every ``core_rst_done`` is then low at the release, because the reset's trip to the pipes and back is shorter than 16 cycles.
 #. The top ignores ``tbl_wr_done`` and ``cfg_req`` while its logic is in reset. A core reset discards every command in flight without an acknowledgment.
