@@ -7,12 +7,10 @@
 # timed in full, ends worse and is taken back. Here the slowest cell of each
 # such path is changed to the faster threshold of the same footprint, one cell
 # at a time. Pins keep their shapes, so the routes stay. A swap is kept only
-# if its endpoint gains, the worst setup slack does not fall, and the worst hold slack stays at the hold margin or
-# above what it was. Environment: NEAR_MISS_TARGET (ps), the setup slack to
-# reach, and NEAR_MISS_SWAPS, the most swaps.
-set near_target [expr {$::env(NEAR_MISS_TARGET) * 1.0}]
-set near_limit  $::env(NEAR_MISS_SWAPS)
-set hold_floor  [expr {min($hold_margin, [sta::worst_slack -min])}]
+# if its endpoint gains, the worst setup slack does not fall, and the worst
+# hold slack stays at the hold margin or above what it was. Environment:
+# NEAR_MISS_TARGET (ps), the setup slack to reach, and NEAR_MISS_SWAPS, the
+# most swaps.
 
 # Faster threshold of a master: R to L to SL
 proc near_faster {master} {
@@ -27,55 +25,61 @@ proc near_faster {master} {
   return ""
 }
 
-set swaps 0
-set tried {}
-while {$swaps < $near_limit} {
-  set paths [find_timing_paths -path_delay max -slack_max $near_target -group_path_count 200 -endpoint_path_count 1]
-  set changed 0
-  set worst_before [sta::worst_slack -max]
-  foreach path $paths {
-    set endpoint [get_property $path endpoint]
-    set before [get_property $path slack]
+# Swaps until every endpoint reaches the target or no swap gains
+proc near_miss {near_target near_limit hold_floor} {
+  set swaps 0
+  set tried {}
+  while {$swaps < $near_limit} {
+    set paths [find_timing_paths -path_delay max -slack_max $near_target -group_path_count 200 -endpoint_path_count 1]
+    set changed 0
+    set worst_before [sta::worst_slack -max]
+    foreach path $paths {
+      set endpoint [get_property $path endpoint]
+      set near_before [get_property $path slack]
 
-    # Cells of the path's data part that have a faster threshold, slowest first
-    set candidates {}
-    set last_arrival ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$last_arrival ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-        set cell [get_cells -of_objects $pin]
-        set faster [near_faster [get_property $cell ref_name]]
-        if {$faster ne "" && [lsearch -exact $tried [get_full_name $cell]] < 0} {
-          lappend candidates [list [expr {$arrival - $last_arrival}] [get_full_name $cell] $faster]
+      # Cells of the path's data part that have a faster threshold, slowest first
+      set candidates {}
+      set last_arrival ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$last_arrival ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          set cell [get_cells -of_objects $pin]
+          set faster [near_faster [get_property $cell ref_name]]
+          if {$faster ne "" && [lsearch -exact $tried [get_full_name $cell]] < 0} {
+            lappend candidates [list [expr {$arrival - $last_arrival}] [get_full_name $cell] $faster]
+          }
         }
+        set last_arrival $arrival
       }
-      set last_arrival $arrival
-    }
 
-    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-      lassign $candidate delay name faster
-      set master [get_property [get_cells $name] ref_name]
-      lappend tried $name
-      replace_cell $name $faster
-      set after [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
-      if {$after <= $before || [sta::worst_slack -max] < $worst_before || [sta::worst_slack -min] < $hold_floor} {
-        replace_cell $name $master
-        continue
+      foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate delay name faster
+        set master [get_property [get_cells $name] ref_name]
+        lappend tried $name
+        replace_cell $name $faster
+        set near_after [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
+        if {$near_after <= $near_before || [sta::worst_slack -max] < $worst_before || [sta::worst_slack -min] < $hold_floor} {
+          replace_cell $name $master
+          continue
+        }
+        puts [format "near miss: %s %s to %s, %s %.1f to %.1f ps" $name $master $faster \
+          [get_full_name $endpoint] $near_before $near_after]
+        incr swaps
+        set changed 1
+        break
       }
-      puts [format "near miss: %s %s to %s, %s %.1f to %.1f ps" $name $master $faster \
-        [get_full_name $endpoint] $before $after]
-      incr swaps
-      set changed 1
-      break
+      if {$changed} {
+        break
+      }
     }
-    if {$changed} {
+    if {!$changed} {
       break
     }
   }
-  if {!$changed} {
-    break
-  }
+  puts [format "near miss: %d swaps, worst setup %.1f ps, worst hold %.1f ps" $swaps \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
 }
-puts [format "near miss: %d swaps, worst setup %.1f ps, worst hold %.1f ps" $swaps \
-  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+near_miss [expr {$::env(NEAR_MISS_TARGET) * 1.0}] $::env(NEAR_MISS_SWAPS) \
+  [expr {min($hold_margin, [sta::worst_slack -min])}]
