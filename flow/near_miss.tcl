@@ -7,8 +7,10 @@
 # timed in full, ends worse and is taken back. Here the slowest cell of each
 # such path is changed to the faster threshold of the same footprint, one cell
 # at a time. Pins keep their shapes, so the routes stay. A swap is kept only
-# if its endpoint gains, the worst setup slack does not fall, and the worst
-# hold slack stays at the hold margin or above what it was. Environment:
+# if its endpoint gains, the worst setup slack does not fall, the worst hold
+# slack stays at the hold margin or above what it was, and no port path's
+# hold slack falls, since the engine reads those through the pipe's views
+# (tx*_ready's window, run R16). Environment:
 # NEAR_MISS_TARGET (ps), the setup slack to reach, and NEAR_MISS_SWAPS, the
 # most swaps.
 
@@ -25,6 +27,19 @@ proc near_faster {master} {
   return ""
 }
 
+# Worst hold slack of the paths through the level's ports, which the parent's
+# timing reads through the level's views; a swap must leave it as it was
+proc near_port_hold {} {
+  set worst 1e9
+  foreach paths [list [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 1] \
+                      [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 1]] {
+    foreach path $paths {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
 # Swaps until every endpoint reaches the target or no swap gains
 proc near_miss {near_target near_limit hold_floor} {
   set swaps 0
@@ -33,6 +48,7 @@ proc near_miss {near_target near_limit hold_floor} {
     set paths [find_timing_paths -path_delay max -slack_max $near_target -group_path_count 200 -endpoint_path_count 1]
     set changed 0
     set worst_before [sta::worst_slack -max]
+    set port_before [near_port_hold]
     foreach path $paths {
       set endpoint [get_property $path endpoint]
       set near_before [get_property $path slack]
@@ -59,7 +75,8 @@ proc near_miss {near_target near_limit hold_floor} {
         lappend tried $name
         replace_cell $name $faster
         set near_after [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
-        if {$near_after <= $near_before || [sta::worst_slack -max] < $worst_before || [sta::worst_slack -min] < $hold_floor} {
+        if {$near_after <= $near_before || [sta::worst_slack -max] < $worst_before || [sta::worst_slack -min] < $hold_floor
+          || [near_port_hold] < $port_before} {
           replace_cell $name $master
           continue
         }
