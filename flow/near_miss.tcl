@@ -7,10 +7,10 @@
 # timed in full, ends worse and is taken back. Here the slowest cell of each
 # such path is changed to the faster threshold of the same footprint, one cell
 # at a time. Pins keep their shapes, so the routes stay. A swap is kept only
-# if its endpoint gains, the worst setup slack does not fall, the worst hold
-# slack stays at the hold margin or above what it was, and no port path's
-# hold slack falls, since the engine reads those through the pipe's views
-# (tx*_ready's window, run R16). Environment:
+# if its endpoint gains, the worst setup slack does not fall, and the worst
+# hold slack stays at the hold margin or above what it was. Cells between a
+# port and a register are left alone, since the engine reads those paths
+# through the pipe's views (tx*_ready's window, run R16). Environment:
 # NEAR_MISS_TARGET (ps), the setup slack to reach, and NEAR_MISS_SWAPS, the
 # most swaps.
 
@@ -27,28 +27,26 @@ proc near_faster {master} {
   return ""
 }
 
-# Worst hold slack of the paths through the level's ports, which the parent's
-# timing reads through the level's views; a swap must leave it as it was
-proc near_port_hold {} {
-  set worst 1e9
-  foreach paths [list [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 1] \
-                      [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 1]] {
-    foreach path $paths {
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
+# Cells between a port and a register, which the parent's timing reads
+# through the level's views
+proc near_port_cells {} {
+  set cells [dict create]
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells -trace_arcs timing] \
+                       [get_fanin -to [all_outputs] -only_cells -trace_arcs timing]] {
+    dict set cells [get_full_name $cell] 1
   }
-  return $worst
+  return $cells
 }
 
 # Swaps until every endpoint reaches the target or no swap gains
 proc near_miss {near_target near_limit hold_floor} {
   set swaps 0
   set tried {}
+  set port_cells [near_port_cells]
   while {$swaps < $near_limit} {
     set paths [find_timing_paths -path_delay max -slack_max $near_target -group_path_count 200 -endpoint_path_count 1]
     set changed 0
     set worst_before [sta::worst_slack -max]
-    set port_before [near_port_hold]
     foreach path $paths {
       set endpoint [get_property $path endpoint]
       set near_before [get_property $path slack]
@@ -62,7 +60,8 @@ proc near_miss {near_target near_limit hold_floor} {
         if {$last_arrival ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
           set cell [get_cells -of_objects $pin]
           set faster [near_faster [get_property $cell ref_name]]
-          if {$faster ne "" && [lsearch -exact $tried [get_full_name $cell]] < 0} {
+          if {$faster ne "" && [lsearch -exact $tried [get_full_name $cell]] < 0
+            && ![dict exists $port_cells [get_full_name $cell]]} {
             lappend candidates [list [expr {$arrival - $last_arrival}] [get_full_name $cell] $faster]
           }
         }
@@ -75,8 +74,7 @@ proc near_miss {near_target near_limit hold_floor} {
         lappend tried $name
         replace_cell $name $faster
         set near_after [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
-        if {$near_after <= $near_before || [sta::worst_slack -max] < $worst_before || [sta::worst_slack -min] < $hold_floor
-          || [near_port_hold] < $port_before} {
+        if {$near_after <= $near_before || [sta::worst_slack -max] < $worst_before || [sta::worst_slack -min] < $hold_floor} {
           replace_cell $name $master
           continue
         }
