@@ -4,15 +4,16 @@
 # =============================================================================
 
 import argparse
+import contextlib
 import glob
 import gzip
-import hashlib
+import io
 import os
 import re
 import sys
 
 from gate_netlist import SPARE
-from prepare_netlists import PHYSICAL_ONLY
+from prepare_netlists import PHYSICAL_ONLY, drop_idle_spares
 
 PIPES = ["u_pipe0", "u_pipe1", "u_pipe2", "u_pipe3"]
 PIPE_CHAINS = 16
@@ -487,13 +488,17 @@ def read_gate_results(path):
     return results, passed
 
 
-def same_netlist(copy, path):
-    """Whether the gate-level run's copy is the netlist less its physical-only cells."""
+def same_netlist(copy, path, level):
+    """Whether the gate-level run's copy is the netlist less its physical-only
+    cells, with or without its idle spare groups."""
     with open(copy) as handle:
         copied = handle.read()
     with open(path) as handle:
         original = PHYSICAL_ONLY.sub("", handle.read())
-    return hashlib.sha256(copied.encode()).digest() == hashlib.sha256(original.encode()).digest()
+    if copied == original:
+        return True
+    with contextlib.redirect_stdout(io.StringIO()):
+        return copied == drop_idle_spares(original, level)
 
 
 def parity(elements):
@@ -575,7 +580,7 @@ def compare(options, netlist_chains, layout_chains, pipe_netlist, pipe_chains, e
         copy = os.path.join(options.gate_dir, name)
         if not os.path.exists(copy):
             problems.append("no gate-level netlist %s" % copy)
-        elif not same_netlist(copy, path):
+        elif not same_netlist(copy, path, name[:-2]):
             problems.append("the gate-level scan run used another %s than %s" % (name, path))
     results_path = os.path.join(options.gate_dir, "scan_chains.txt")
     if not os.path.exists(results_path):
