@@ -81,24 +81,21 @@ if {![get_property $engine_cell is_hierarchical]} {
 # Modes
 # -----------------------------------------------------------------------------
 
-# The TAP mode registers drive their complement on QN, so their case values
-# are inverted. They exist only where the chip reads the engine's netlist;
-# its timing views hold the functional mode already.
-set scan_mode_pin  [get_pins -quiet [list $engine/u_tap.scan_mode*/QN $engine/u_test_bus.u_mode_sync.stage2*0*/QN]]
-set mbist_mode_pin [get_pins -quiet [list $engine/u_tap.mbist_mode*/QN $engine/u_test_bus.u_mode_sync.stage2*1*/QN]]
+# The scan_mode registers drive their complement on QN, so their case
+# values are inverted. They exist only where the chip reads the engine's
+# netlist; its timing views hold the functional mode already. mbist_mode is
+# held in no mode, since it switches while traffic flows.
+set scan_mode_pin [get_pins -quiet [list $engine/u_tap.scan_mode*/QN $engine/u_test_bus.u_mode_sync.stage2*0*/QN]]
 set mode_cases [dict get {
-  func    {scan_en 0 scan_mode 1 mbist_mode 1}
-  shift   {scan_en 1 scan_mode 0 mbist_mode 1}
-  capture {scan_en 0 scan_mode 0 mbist_mode 1}
-  mbist   {scan_en 0 scan_mode 1 mbist_mode 0}
+  func    {scan_en 0 scan_mode 1}
+  shift   {scan_en 1 scan_mode 0}
+  capture {scan_en 0 scan_mode 0}
+  mbist   {scan_en 0 scan_mode 1}
 } $mup_mode]
 
 set_case_analysis [dict get $mode_cases scan_en] [engine_pins scan_en]
 if {[llength $scan_mode_pin]} {
   set_case_analysis [dict get $mode_cases scan_mode] $scan_mode_pin
-}
-if {[llength $mbist_mode_pin]} {
-  set_case_analysis [dict get $mode_cases mbist_mode] $mbist_mode_pin
 }
 
 # -----------------------------------------------------------------------------
