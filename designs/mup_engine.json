@@ -78,25 +78,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=mbist",
+      "+test=mbist,mbist_abort",
       "+test=mbist_fault",
-      "+test=resets",
-      "+test=config",
+      "+test=resets,source_reset",
+      "+test=config,config_short,command_ready",
       "+test=ecc",
-      "+test=backpressure",
+      "+test=backpressure,ack_behind_packet",
       "+test=onebeat",
       "+test=families",
       "+test=tap",
-      "+test=inflight",
-      "+test=writeback_queue",
-      "+test=stray_beat",
-      "+test=config_short",
-      "+test=source_reset",
-      "+test=mbist_abort",
-      "+test=ack_behind_packet",
-      "+test=row_write_mark",
-      "+test=mbist_held",
-      "+test=command_ready"
+      "+test=inflight,row_write_mark,stray_beat",
+      "+test=writeback_queue,mbist_held"
     ],
     "timescale": "1ns/1ps",
     "defines": ["MUP_CHECKS"]

@@ -3021,31 +3021,11 @@ module mup_engine_tb;
   endtask
 
   // ===========================================================================
-  // Main
+  // Test selection
   // ===========================================================================
 
-  initial begin
-    longint limit;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    #1;
-    case (test_name)
-      "mbist", "source_reset", "mbist_abort", "mbist_held":
-                      limit = 40000;
-      default:        limit = 20000;
-    endcase
-
-    // The budget in time allows for the TAP's shifts with the core clock held
-    fork
-      begin
-        #(real'(limit) * period_ns + 200000.0);
-        env.errors++;
-        $display("ERROR watchdog: %s still running at cycle %0d", test_name, cycle);
-        finish_run();
-      end
-    join_none
-    env.note($sformatf("run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns));
-    case (test_name)
+  task automatic run_one(string name);
+    case (name)
       "workload":     run_workload();
       "mbist":        run_mbist();
       "mbist_fault":  run_mbist_fault();
@@ -3066,9 +3046,65 @@ module mup_engine_tb;
       "ack_behind_packet": run_ack_behind_packet();
       "row_write_mark":    run_row_write_mark();
       "mbist_held":        run_mbist_held();
-      default:        env.fail($sformatf("no run named %s", test_name));
+      default:        env.fail($sformatf("no run named %s", name));
     endcase
-    wait_idle("end of run");
+  endtask
+
+  // Names in a comma-separated list
+  function automatic void split_names(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  // A run may name several tests, separated by commas, because sign-off
+  // takes twelve runs at most. Each test starts from a new bench state and
+  // its own core reset, and the errors add up.
+  initial begin
+    longint limit;
+    string  names[$];
+    int     errors;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    split_names(test_name, names);
+    #1;
+    limit = 0;
+    foreach (names[i]) begin
+      case (names[i])
+        "mbist", "source_reset", "mbist_abort", "mbist_held":
+                        limit += 40000;
+        default:        limit += 20000;
+      endcase
+    end
+
+    // The budget in time allows for the TAP's shifts with the core clock held
+    fork
+      begin
+        #(real'(limit) * period_ns + 200000.0 * names.size());
+        env.errors++;
+        $display("ERROR watchdog: %s still running at cycle %0d", test_name, cycle);
+        finish_run();
+      end
+    join_none
+    foreach (names[i]) begin
+      if (i > 0) begin
+        errors = env.errors;
+        env    = new(seed);
+        env.errors = errors;
+      end
+      env.note($sformatf("run %s, seed %0d, clock %0.3f ns", names[i], seed, period_ns));
+      run_one(names[i]);
+      wait_idle($sformatf("end of %s", names[i]));
+    end
     finish_run();
   end
 
