@@ -69,6 +69,7 @@ package mup_bench_pkg;
     bit          cut;                // command cut short by the frame's end, refused with 5
     bit          ack_bound = 1;      // acknowledgment held to the idle sequencer's bound
     octets_t     tail;               // empty bytes of the last beat, junk beyond
+    logic [5:0]  full_mty;           // mty on the beats without eop, which the lane ignores
     string       label;
     bench_expect expectation;        // set when its head is taken
     longint      last_accept;
@@ -91,7 +92,7 @@ package mup_bench_pkg;
 
     function logic [5:0] beat_mty(int index);
       if (index != beats() - 1)
-        return 6'd0;
+        return full_mty;
       return 6'((64 - data.size() % 64) % 64);
     endfunction
   endclass
@@ -596,6 +597,21 @@ package mup_bench_pkg;
       f.command         = c;
       f.want_status     = want;
       f.ready_allowance = ready_allowance;
+      lanes[l].push(f);
+    endfunction
+
+    // A configuration frame of two beats, with junk in the mty of its first
+    function void send_long_command(int l, command_t c, int want, int tci, logic [5:0] first_mty);
+      bench_frame f;
+      octets_t    whole;
+      whole = config_frame(tci, c);
+      for (int i = 0; i < 36; i++)
+        whole.push_back(random.next());
+      f             = data_frame(whole, $sformatf("command op %0d, two beats, first mty %0d", c.op, first_mty));
+      f.full_mty    = first_mty;
+      f.is_command  = 1;
+      f.command     = c;
+      f.want_status = want;
       lanes[l].push(f);
     endfunction
 

@@ -2654,6 +2654,15 @@ module mup_engine_tb;
     end
     wait_idle("EtherType in the empty bytes");
     source_traffic("sources after frames with the EtherType in the empty bytes");
+
+    // A head beat without eop is full whatever its mty
+    c = source_command(32'h0A0B_0C0F, {16'h2001, 16'h0db8, 16'hfee1, 80'h7}, env.tag());
+    env.send_long_command(2, c, SQ_OK, -1, 6'd63);
+    wait_idle("two-beat command, mty 63 on its first beat");
+    c = source_command(32'h0A0B_0C10, {16'h2001, 16'h0db8, 16'hfee2, 80'h8}, env.tag());
+    env.send_long_command(3, c, SQ_OK, env.random.below(4096), 6'd63);
+    wait_idle("tagged two-beat command, mty 63 on its first beat");
+    source_traffic("sources after two-beat commands");
   endtask
 
   // ===========================================================================
