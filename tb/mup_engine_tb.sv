@@ -2949,6 +2949,7 @@ module mup_engine_tb;
     longint                taken;
     int                    lead;
     bench_lane             ln;
+    bench_frame            cut;
     start_engine();
     tap_instruction(IR_MBIST);
     ln = env.lanes[0];
@@ -3001,6 +3002,20 @@ module mup_engine_tb;
     if (ln.current != null && ln.beat != 0)
       env.fail($sformatf("mbist_held: lane 0 stopped inside a packet, at beat %0d", ln.beat));
 
+    // Lane 1 holds the head of a two-beat pass frame whose second beat comes
+    // only after the lanes reopen; the march must not wait for it
+    cut = env.data_frame(env.pass_bytes(128, 16'h0806), "two-beat frame cut by the closing");
+    cut.latency_check = 0;
+    env.lanes[1].gap_percent = 100;
+    env.send(1, cut);
+    start = cycle;
+    while (env.lanes[1].beat == 0 && cycle - start < 200)
+      @(negedge core_clk);
+    if (env.lanes[1].beat == 0)
+      env.fail("mbist_held: lane 1 did not take the head of the cut frame");
+    else
+      env.note("mbist_held: lane 1 holds the head of a two-beat frame without its second beat");
+
     // MBIST starts, and tx0_ready returns HELD cycles later. Acknowledgments
     // and held packets may leave on closed lanes, so tx_valid stays free.
     mbist_access(1, 1, status);
@@ -3027,6 +3042,10 @@ module mup_engine_tb;
     env.release_reservations();
     env.sessions.delete();
     wait_until_first_open("MBIST end", OPEN_TIMEOUT);
+
+    // the cut frame's second beat, and the frame leaves unchanged
+    env.lanes[1].gap_percent = 0;
+    wait_idle("frame cut by the closing");
   endtask
 
   // ===========================================================================
