@@ -9,15 +9,15 @@ This note is for the chip team that places ``mup_engine`` twice on the router
 die. It gives the engine's outline, pins, clock entry, port budgets, the
 ``tx*_ready`` window, its timing views against flat timing, reset sequence,
 throughput, power and supply grid as built, and the limits that the chip must
-plan around. Every figure names the run it came from. The figures are those
-of run R15, the build of release 1.1, laid out at commit 85c9734 and judged
-whole by sign-off at commit 1b58a65 (run record R15), which adds spare cells
-and changes the layout's extraction and clock balance. A figure from another
-run names that run. Ports, packets and registers are defined in
-Tumen-MUP Engine Interface, and the structure behind them in Tumen-MUP Engine
-Specification.
+plan around. Every figure names the run it came from. The figures are those of
+run R16, the build of commit 26906d8 laid out and judged whole by sign-off
+(run record R16). It lays out the RTL frozen at commit 4eac935, in which each
+pipe registers ``mbist_mode`` at its pin. R16 is not a release, and release
+1.1 is run R15. A figure from another run names that run. Ports, packets and
+registers are defined in Tumen-MUP Engine Interface, and the structure behind
+them in Tumen-MUP Engine Specification.
 
-The routed engine of run R15 (``handoff/mup_engine.lef``, and
+The routed engine of run R16 (``handoff/mup_engine.lef``, and
 ``build/mup_engine/final.def`` that sign-off read) has a die area of 945.864 x
 172.8 um (163,445 um2) and a core of 943.704 x 170.64 um, 1.08 um inside each
 edge, against the engine's locked sign-off limit of 165,000 um2. From west to
@@ -31,7 +31,7 @@ so the chip may route no signal over the engine on M8 or M9.
 
 Both levels carry spare-cell groups for metal-only changes (Tumen-MUP Engine
 Specification, section 8.5): 12 groups in each pipe (264 cells) and 40 at
-the top (880 cells), 1,936 cells in the engine (run R15). A group holds 21
+the top (880 cells), 1,936 cells in the engine (run R16). A group holds 21
 cells and a ``TIELOx1`` tie cell, and every output is open. Its two
 ``DFFHQNx1`` flops have clock and data on the group's tie net and are
 outside the scan chains. A metal-only change may rewire M1 to M6 in a pipe
@@ -57,11 +57,11 @@ corner (``handoff/mup_engine_pins.csv``). Lane groups include their ``ready``
 pin, which stands at the west end of the span for lanes 0 and 1 and at the
 east end for the mirrored lanes 2 and 3. Each transmit pin stands at the same
 x as the receive pin of the same name (``tx0_data[0]`` above ``rx0_data[0]``,
-and so on). The pin table of run R15 equals that of run R14 line for line,
-and the abstract's pins and straps are unchanged, so the map is that of
-release 1.0.
+and so on). The lane, clock and supply pins of run R16 match those of
+release 1.1 (run R15) line for line. The 55 west-edge pins stand 0.672 um
+further south than in release 1.1.
 
-.. table:: Table 1. Pin map of the routed engine (run R15)
+.. table:: Table 1. Pin map of the routed engine (run R16)
 
    ==============================================  ========  =====  ==========  ==============================
    Group                                           Edge      Layer  Count       Span along the edge (um)
@@ -72,11 +72,11 @@ release 1.0.
    ``rx3_*``, lane 3 receive                       south     M3     586         x 798.633 to 840.753
    ``tx0_*`` to ``tx3_*``, transmit                north     M3     4 x 586     as receive, lane by lane
    ``core_clk``                                    south     M7     1           x 5.968
-   ``core_rst_n``                                  west      M4     1           y 61.788
-   ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``  west      M4     5           y 61.884 to 62.268, in order
-   ``scan_en``                                     west      M4     1           y 62.364
-   ``scan_in[23:0]``                               west      M4     24          y 62.460 to 64.668
-   ``scan_out[23:0]``                              west      M4     24          y 64.764 to 66.972
+   ``core_rst_n``                                  west      M4     1           y 61.116
+   ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``  west      M4     5           y 61.212 to 61.596, in order
+   ``scan_en``                                     west      M4     1           y 61.692
+   ``scan_in[23:0]``                               west      M4     24          y 61.788 to 63.996
+   ``scan_out[23:0]``                              west      M4     24          y 64.092 to 66.300
    ``VDD``                                         top face  M9     168 straps  x 4.88 to 940.08
    ``VSS``                                         top face  M9     169 straps  x 2.08 to 942.88
    ==============================================  ========  =====  ==========  ==============================
@@ -96,7 +96,7 @@ also gives 30 VDD and 31 VSS straps on M8.
 The lane groups sit under and over their pipes, so the ingress pipeline should
 abut the south edge and the traffic manager's wiring leave from the north
 edge. The clock enters at the south-west corner and the test and TAP pins on
-the west edge, 61.8 to 67.0 um from the south edge, so each engine's west
+the west edge, 61.1 to 66.3 um from the south edge, so each engine's west
 side needs a channel for its test wiring and its south-west corner for the
 clock. Placing the second engine mirrored would move these pins to its east
 edge, reverse the pin order and shift its M9 straps against the bump grid,
@@ -115,25 +115,25 @@ pipe's clock pin, and the top's own tree hangs on the port's net beside it
 func, capture and mbist modes and 10 ns in scan shift.
 
 Table 2 gives the project's clock check (``make clock-hierarchy``) on the
-routed netlists of run R15 with sign-off's extraction of both levels, one
+routed netlists of run R16 with sign-off's extraction of both levels, one
 corner a session. Latency is midway between early and late arrival of the
-rising edge, counted from the ``core_clk`` pin, over 80,685 sinks (23 of
-them macro clock pins). The spare flops, whose clock is tied low, are not
-sinks.
+rising edge, counted from the ``core_clk`` pin, over 81,421 sinks (23 of
+them macro clock pins). The spare flops, whose clock is tied low, are
+not sinks.
 
-.. table:: Table 2. core_clk insertion and skew through the hierarchy, run R15
+.. table:: Table 2. core_clk insertion and skew through the hierarchy, run R16
 
    =========================================  ==============  ==============
    Figure                                     SS              FF
    =========================================  ==============  ==============
-   Minimum insertion delay                    553.1 ps        366.0 ps
-   Maximum insertion delay                    586.1 ps        403.6 ps
-   Skew through the hierarchy                 33.0 ps         37.6 ps
-   Earliest early, latest late (derated)      514.0, 625.9    341.4, 429.8
-   Pipe clock pins                            369.0 to 374.4  249.6 to 253.5
-   Pipe pin to its latest sink                211.8 ps        143.2 ps
-   Mean of the top's registers                568.3 ps        384.9 ps
-   Mean of the pipes' flops                   567.8 ps        381.6 ps
+   Minimum insertion delay                    522.6 ps        361.3 ps
+   Maximum insertion delay                    573.6 ps        391.1 ps
+   Skew through the hierarchy                 51.0 ps         29.8 ps
+   Earliest early, latest late (derated)      485.7, 612.9    337.1, 416.3
+   Pipe clock pins                            364.8 to 370.8  247.1 to 252.5
+   Pipe pin to its latest sink                198.1 ps        130.9 ps
+   Mean of the top's registers                552.9 ps        377.6 ps
+   Mean of the pipes' flops                   554.1 ps        373.2 ps
    =========================================  ==============  ==============
 
 Both corners are within the limits of 650 ps insertion and 120 ps skew
@@ -154,18 +154,18 @@ a synchronizer or carries a static mode bit.
 4.1 Budgets
 -----------
 
-Every budget counts from the mean clock arrival at the top's registers, as
-the engine's constraints set it. Sign-off of run R15 measured that arrival
-(``clock_arrival_core_clk_func_*_ns`` in its report) as 568.4 ps at SS,
-448.6 ps at TT and 384.9 ps at FF after the ``core_clk`` pin (R14: 565.9,
-447.4 and 385.2 ps). The
-chip's flops that launch into or capture from the engine's ports must
-therefore see ``core_clk`` at the same arrival, that is the engine's pin must
-lead them by the engine's own insertion at each corner. Inputs are driven by
-a ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF. Setup uncertainty is 20 ps
-and hold uncertainty 10 ps. Table 3 gives the budgets that the outside of the
-engine may use, by mode; ``handoff/mup_engine_integration.sdc`` states them
-for the chip's timing.
+Every budget counts from the mean clock arrival at the top's registers, as the
+engine's constraints set it. Sign-off of run R16 measured that arrival
+(``clock_arrival_core_clk_func_*_ns`` in its report) as
+@R16:engine clock arrival SS@ at SS, @R16:engine clock arrival TT@ at TT and
+@R16:engine clock arrival FF@ at FF after the ``core_clk`` pin (release 1.1,
+run R15: 568.4, 448.6 and 384.9 ps). The chip's flops that launch into or
+capture from the engine's ports must therefore see ``core_clk`` at the same
+arrival, that is the engine's pin must lead them by the engine's own insertion
+at each corner. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load
+5 fF. Setup uncertainty is 20 ps and hold uncertainty 10 ps. Table 3 gives the
+budgets that the outside of the engine may use, by mode;
+``handoff/mup_engine_integration.sdc`` states them for the chip's timing.
 
 .. list-table:: Table 3. Port budgets outside the engine
    :header-rows: 1
@@ -226,10 +226,10 @@ pipe's budgets allow 60 ps for the top's buffered wire on each lane port
 each pipe bound the pipe's hold at FF and the engine's setup at SS, and delay
 added for one takes about 2.4 times as much from the other (run record R13,
 section 5). Table 4 gives the margin on each pin by sign-off's timer and
-flat through both levels, each with sign-off's extraction of run R15
+flat through both levels, each with sign-off's extraction of run R16
 (``make ready-trace``), setup at SS and hold at FF.
 
-.. list-table:: Table 4. tx*_ready margins in ps (func and capture / mbist), run R15, sign-off's extraction of both levels
+.. list-table:: Table 4. tx*_ready margins in ps (func and capture / mbist), run R16, sign-off's extraction of both levels
    :header-rows: 1
 
    * - Pin
@@ -238,41 +238,41 @@ flat through both levels, each with sign-off's extraction of run R15
      - Hold at FF, sign-off's timer
      - Hold at FF, flat
    * - ``tx0_ready``
-     - +4.39 / +2.94
-     - +3.44 / +4.27
-     - +7.38 / +6.86
-     - +3.83 / +4.56
+     - +9.65 / +9.65
+     - +7.32 / +7.32
+     - +5.50 / +5.50
+     - +1.56 / +1.56
    * - ``tx1_ready``
-     - +7.70 / +6.26
-     - +6.78 / +7.61
-     - +7.45 / +6.92
-     - +3.86 / +4.60
+     - +8.70 / +8.70
+     - +6.39 / +6.39
+     - +5.75 / +5.75
+     - +1.81 / +1.81
    * - ``tx2_ready``
-     - +3.90 / +2.46
-     - +2.97 / +3.80
-     - +7.01 / +6.49
-     - +3.48 / +4.21
+     - +7.70 / +7.70
+     - +5.39 / +5.39
+     - +7.67 / +7.67
+     - +3.75 / +3.75
    * - ``tx3_ready``
-     - +7.87 / +6.43
-     - +6.95 / +7.78
-     - +8.65 / +8.13
-     - +5.09 / +5.82
+     - +9.94 / +9.94
+     - +7.58 / +7.58
+     - +7.70 / +7.70
+     - +3.78 / +3.78
 
 The sign-off columns are OpenROAD on the engine with the pipes' views, as
-sign-off reads it. The flat columns time both levels' netlists. In shift the
-pins have more than 8.8 ns of setup and no hold relation. The two readings
-differ by up to 1.4 ps on setup and 3.6 ps on hold, because each counts the
-budget from the register nearest its own mean clock arrival (the top's
+sign-off reads it. The flat columns time both levels' netlists. The mbist
+mode reads as func on every pin. In shift the pins have more than 8.8 ns of
+setup and no hold relation. The two readings differ by up to 2.4 ps on setup
+and 3.9 ps on hold, because each counts the budget from the register nearest its own mean clock arrival (the top's
 registers with the views, every flop flat), and those registers differ in
 their early and late arrivals.
 
 The window follows from the smaller margin of the two readings. Counted from
 the reference arrival of section 4.1 at the same corner, ``tx*_ready`` may
-arrive at the engine's pin as late as 342.4 ps (340 ps and 2.46 ps of setup
-at SS, ``tx2_ready`` in mbist) and as early as -3.4 ps (3.48 ps of hold at
-FF, ``tx2_ready`` flat). The integration constraints' range, 0 ps to 340 ps,
-lies inside it on every pin in every mode. A chip change costs picosecond for
-picosecond:
+arrive at the engine's pin as late as 345.3 ps (340 ps and 5.39 ps of setup
+at SS, ``tx2_ready`` flat) and as early as -1.5 ps (1.56 ps of hold at FF,
+``tx0_ready`` flat). The integration
+constraints' range, 0 ps to 340 ps, lies inside it on every pin in every mode.
+A chip change costs picosecond for picosecond:
 
 - a later ``tx*_ready`` at the pin takes its delay from the setup margin,
   and an earlier one from the hold margin;
@@ -283,9 +283,9 @@ picosecond:
   setup.
 
 So beyond the insertion that section 4.1 already counts, the engine's clock
-may reach its registers at most 2.4 ps earlier and 3.4 ps later than the
+may reach its registers at most 5.3 ps earlier and 1.5 ps later than the
 traffic manager's flops assume, and any wire that the chip adds to
-``tx*_ready`` beyond the 340 ps budget comes from the 2.4 ps setup margin.
+``tx*_ready`` beyond the 340 ps budget comes from the 5.3 ps setup margin.
 
 4.3 Timing views against flat timing
 ------------------------------------
@@ -302,48 +302,53 @@ clock edge at the engine's ``core_clk`` or ``tck`` pin. Table 5 gives the
 worst slack of each port class and the largest difference of any one port
 between the two readings.
 
-.. table:: Table 5. Engine views against flat timing, worst slack of each class and largest difference at one port (ps), build of run R15 read by the views under the integration constraints
+.. table:: Table 5. Engine views against flat timing, worst slack of each class and largest difference at one port (ps), build of run R16 read by the views under the integration constraints
 
    ================  ======  ========  ========  ========  ========  ========  ========
    Class             Check   SS view   SS flat   SS diff   FF view   FF flat   FF diff
    ================  ======  ========  ========  ========  ========  ========  ========
-   lane inputs       setup   867.6     866.5     4.7       840.9     841.0     4.1
-   lane inputs       hold    -437.1    -435.6    4.3       -333.1    -331.8    3.6
-   lane outputs      setup   -133.1    -129.2    4.4       141.7     145.1     3.6
-   lane outputs      hold    627.2     625.9     2.3       408.4     407.0     2.0
-   ``tx*_ready``     setup   929.4     928.3     1.1       873.9     873.1     1.1
-   ``tx*_ready``     hold    -479.4    -477.8    1.6       -341.7    -340.3    1.4
-   ``rx*_ready``     setup   -126.8    -123.4    3.5       155.0     157.9     2.9
-   ``rx*_ready``     hold    648.8     647.6     1.3       422.2     420.8     1.5
-   scan ports        setup   -1014.7   -1005.8   19.0      -561.6    -554.5    17.7
-   scan ports        hold    1256.8    1243.9    15.0      887.0     874.4     14.4
-   TAP ports         setup   8704.4    8704.5    5.4       9394.9    9395.0    4.8
-   TAP ports         hold    422.6     422.4     3.6       163.8     163.5     3.4
-   ``core_rst_n``    setup   739.5     731.6     7.9       807.1     799.9     7.2
+   lane inputs       setup   853.5     852.9     7.6       830.5     829.7     6.2
+   lane inputs       hold    -435.4    -434.6    7.8       -328.2    -327.5    5.9
+   lane outputs      setup   -126.5    -123.5    3.9       158.1     160.7     3.2
+   lane outputs      hold    625.2     624.2     1.9       401.9     400.8     1.6
+   ``tx*_ready``     setup   919.2     918.5     0.8       859.8     859.0     0.8
+   ``tx*_ready``     hold    -470.7    -469.4    1.3       -335.3    -334.2    1.2
+   ``rx*_ready``     setup   -122.3    -119.0    3.3       168.1     170.5     2.6
+   ``rx*_ready``     hold    643.0     641.9     1.1       411.8     410.5     1.3
+   scan ports        setup   -974.6    -967.2    21.6      -535.0    -528.1    20.1
+   scan ports        hold    1161.2    1143.4    17.7      843.7     826.4     17.3
+   TAP ports         setup   8986.4    8994.0    11.8      9431.9    9439.1    10.2
+   TAP ports         hold    242.8     232.7     10.1      75.5      65.7      9.7
+   ``core_rst_n``    setup   1118.2    1111.9    6.3       992.4     986.5     5.9
    ``core_rst_n``    hold    none      none      -         none      none      -
    ================  ======  ========  ========  ========  ========  ========  ========
 
 Slack here counts from an ideal clock edge at the engine's pin with no
 outside delay, so it is the engine's own share, not a budget's margin. An
 input's setup slack is how late after that edge the chip may deliver it, and
-a negative hold slack, such as -437.1 ps on the lane inputs at SS, is how
+a negative hold slack, such as -435.4 ps on the lane inputs at SS, is how
 long after the edge the input must stay: the clock's insertion into the
 engine, which the reference arrival of section 4.1 stands for. ``none``
 marks a port without a hold relation.
 
-Every class but the scan ports agrees within 10 ps at both corners, and
-within 7.9 ps at most (``core_rst_n`` setup at SS). ``scan_out`` leaves the
-lockup latch at the end of each chain, which opens while ``core_clk`` is
-low. The views time these outputs up to 19.0 ps later than flat timing at SS
-(``scan_out[17]``), at both bounds: pessimistic for setup and up to 15.0 ps
-optimistic for hold, as in run R14 (18.7 ps). In the functional mode of the views, the
-integration constraints bound the scan ports by one shift period and give
-them no hold relation, so neither reading binds there. In shift the views
-do not apply, since they hold the functional mode only. The chip should
-time its scan wiring flat, against the engine's netlist and extraction
-(``mup_engine.v``, ``mup_engine_ss.spef``) with the pipe's (``mup_pipe.v``,
-``mup_pipe.spef``), whose extraction is read once for each of ``u_pipe0``
-to ``u_pipe3``.
+Every class but the scan and TAP ports agrees within 10 ps at both corners,
+and within 7.8 ps at most (``rx0_side[31]`` hold at SS). ``scan_out`` leaves
+the lockup latch at the end of each chain, which opens while ``core_clk`` is
+low. The views time these outputs up to 21.6 ps later than flat timing at SS
+(``scan_out[16]``), at both bounds: pessimistic for setup and up to 17.7 ps
+optimistic for hold, as in release 1.1 (run R15, 19.0 ps). In the functional
+mode of the views, the integration constraints bound the scan ports by one
+shift period and give them no hold relation, so neither reading binds there.
+In shift the views do not apply, since they hold the functional mode only. The
+chip should time its scan wiring flat, against the engine's netlist and
+extraction (``mup_engine.v``, ``mup_engine_ss.spef``) with the pipe's
+(``mup_pipe.v``, ``mup_pipe.spef``), whose extraction is read once for each of
+``u_pipe0`` to ``u_pipe3``.
+
+The TAP ports differ by up to 11.8 ps at SS and 10.2 ps at FF, both at
+``tdi``, where the view gives less setup and up to 10.1 ps more hold than
+flat timing. The chip should take flat timing's hold on ``tdi`` (232.7 ps
+at SS, 65.7 ps at FF), not the view's.
 
 The views carry no hold arc on ``scan_in``, ``core_rst_n`` and ``trst_n``,
 which the engine's constraints and the integration constraints give no hold
@@ -396,7 +401,7 @@ hold ``trst_n`` low at power-up (or walk the TAP to Test-Logic-Reset with five
 ``tck`` cycles of ``tms`` at 1). Until then ``scan_mode`` and ``mbist_mode`` are not known to be
 0, and a ``mbist_mode`` at 1 keeps the lanes closed. Table 6 gives the
 sequence, from Tumen-MUP Engine Specification, sections 5.4 and 6.2, and
-Tumen-MUP Engine Interface, section 8, with the figures of run R15.
+Tumen-MUP Engine Interface, section 8, with the figures of run R16.
 
 .. list-table:: Table 6. Reset sequence
    :header-rows: 1
@@ -434,16 +439,17 @@ Tumen-MUP Engine Interface, section 8, with the figures of run R15.
      - 2,077 cycles after ``core_rst_n`` rises; bound 2,500
 
 The 2,077 cycles are the bench's figure in its ``resets``, ``workload``,
-``mbist`` and ``tap`` runs in the engine's sign-off of run R15, and the
-gate-level reset run on the routed netlists of R15 gave the same
-(``reset_lanes_open_cycles``). The ``resets`` run measured it again after a
-core reset in traffic. After MBIST the lanes reopen 2,042 cycles after the
-update that clears ``mbist_mode`` (bench ``mbist``, run R16). The tables then
-hold no session and no path row, and both source addresses are 0, so the
-chip's control plane must reload them. A core reset leaves the TAP
-untouched, and a TAP reset leaves traffic untouched unless ``mbist_mode``
-was 1. The chip must not tie ``trst_n`` to its core
-reset.
+``mbist`` and ``tap`` runs on the RTL of run R16. The engine's sign-off of run
+R16 gives @R16:engine sign-off bench, lanes open after reset@, and the
+gate-level reset run on the routed netlists of R16 gives
+@R16:gate-level reset_lanes_open_cycles@ (``reset_lanes_open_cycles``). The
+``resets`` run measured it again after a core reset in traffic. After MBIST
+the lanes reopen 2,042 cycles after the update that clears ``mbist_mode``
+(bench ``mbist``, run R16). The tables then hold no session and no path row,
+and both source addresses are 0, so the chip's control plane must reload them.
+A core reset leaves the TAP untouched, and a TAP reset leaves traffic
+untouched unless ``mbist_mode`` was 1. The chip must not tie ``trst_n`` to its
+core reset.
 
 6 Lanes and configuration
 =========================
@@ -509,29 +515,30 @@ all-macro MBIST. The workload carries 79-byte uplinks over IPv6 on lanes 0
 and 2 and 79-byte downlinks with an SRH to IPv6 peers on lanes 1 and 3, two
 beats in and two out, every packet translated, with a table change every 32
 cycles that rotates over the lanes (Tumen-MUP Engine Specification, section
-9). The figure key is ``power_mw`` in each report of run R15, with
+9). The figure key is ``power_mw`` in each report of run R16, with
 ``macro_power_mw`` beside it. The engine's workload figure is that of its
-whole run at commit 1b58a65, and its first run on the same build gave the
-same.
+whole run on the build of commit 26906d8.
 
-.. table:: Table 8. Power at TT, run R15
+.. table:: Table 8. Power at TT, run R16
 
-   ==============  =========  =========  ===========================================================
-   Level           Workload   MBIST      Reports
-   ==============  =========  =========  ===========================================================
-   ``mup_engine``  349.4 mW   346.2 mW   ``signoff/mup_engine_rerun``, ``signoff/mbist_mup_engine``
-   ``mup_pipe``    80.83 mW   61.74 mW   ``signoff/mup_pipe``, ``signoff/mbist_mup_pipe``
-   ==============  =========  =========  ===========================================================
+   ==============  ===============================  ===============================  ======================================================
+   Level           Workload                         MBIST                            Reports
+   ==============  ===============================  ===============================  ======================================================
+   ``mup_engine``  @R16:engine power workload@      @R16:engine power MBIST@         ``signoff/mup_engine``, ``signoff/mbist_mup_engine``
+   ``mup_pipe``    @R16:pipe power workload@        @R16:pipe power MBIST@           ``signoff/mup_pipe``, ``signoff/mbist_mup_pipe``
+   ==============  ===============================  ===============================  ======================================================
 
-The engine's figures count each pipe as a macro at the 80.83 mW of its own
-workload run, in MBIST too, since sign-off gives a hardened block its own
-run's power alone. Of the engine's 349.4 mW at the workload, 338.6 mW is
-macro power (``macro_power_mw``, the four pipes and the three shadow
-macros). With each pipe at its MBIST power of 61.74 mW the engine would read
-about 76 mW less in MBIST, and no run gives that figure. The activity comes
-from runs without cell delays, so glitch power is left out, and macro power
-is what Liberty and the SRAM powers of Tumen-MUP Engine Specification,
-section 9, Table 13 state, so the figures are estimates.
+The engine's figures count each pipe as a macro at the
+@R16:pipe power workload@ of its own workload run, in MBIST too, since
+sign-off gives a hardened block its own run's power alone. Of the engine's
+@R16:engine power workload@ at the workload, @R16:engine macro power workload@
+is macro power (``macro_power_mw``, the four pipes and the three shadow
+macros). With each pipe at its MBIST power of @R16:pipe power MBIST@ the
+engine would read about @R16:four times the pipe's workload less MBIST power@
+less in MBIST, and no run gives that figure. The activity comes from runs
+without cell delays, so glitch power is left out, and macro power is what
+Liberty and the SRAM powers of Tumen-MUP Engine Specification, section 9,
+Table 13 state, so the figures are estimates.
 
 8.2 Bump grid and supply drop
 -----------------------------
@@ -545,21 +552,21 @@ sign-off's static drop against each level's share of the 2.4% limit at the
 workload (3% at 1.25 times the peak), from the ir check of each report, and
 the summed drop of ``make summed-drop``.
 
-.. table:: Table 9. Static drop, run R15
+.. table:: Table 9. Static drop, run R16
 
-   ====================  =====  ===============  ===============  ==========================
-   Level                 Limit  Workload,        MBIST,           Worst point
-                                VDD / VSS        VDD / VSS
-   ====================  =====  ===============  ===============  ==========================
-   ``mup_engine`` top    2.0%   1.80% / 1.55%    1.79% / 1.54%    ``u_pipe0``, (102.4, 86.2)
-   ``mup_pipe``          0.4%   0.21% / 0.21%    0.19% / 0.21%    inside the pipe
-   Summed                2.4%   2.001%           1.996%
-   ====================  =====  ===============  ===============  ==========================
+   ====================  =====  ==================================  ==================================  ==================================
+   Level                 Limit  Workload,                           MBIST,                              Worst point
+                                VDD / VSS                           VDD / VSS
+   ====================  =====  ==================================  ==================================  ==================================
+   ``mup_engine`` top    2.0%   @R16:engine drop workload VDD/VSS@  @R16:engine drop MBIST VDD/VSS@     @R16:engine drop worst point@
+   ``mup_pipe``          0.4%   @R16:pipe drop workload VDD/VSS@    @R16:pipe drop MBIST VDD/VSS@       @R16:pipe drop worst point@
+   Summed                2.4%   @R16:summed drop workload@          @R16:summed drop MBIST@
+   ====================  =====  ==================================  ==================================  ==================================
 
-The engine's VDD drop is 12.6 mV at the workload (``ir_drop_mv``), at the
-pipe ``u_pipe0``'s power pins, which the top's grid feeds, and it counts the
-pipes' current. The summed figure adds each level's worse rail
-(``ir_drop_pct``), which in run R15 is VDD at the top and VSS in the pipe.
+The engine's VDD drop is @R16:engine drop VDD mV@ at the workload
+(``ir_drop_mv``), at @R16:engine drop VDD place@, which the top's grid feeds,
+and it counts the pipes' current. The summed figure adds each level's worse
+rail (``ir_drop_pct``), which in run R16 is @R16:worse rail of each level@.
 
 The chip's grid must give what the analysis assumed: bumps at 50 um pitch,
 VDD and VSS alternating, in phase with the engine's M9 straps so that each
@@ -573,12 +580,13 @@ analysis run again.
 9 Known limitations
 ===================
 
-On the build of run R15 the pipe's whole run and the engine's whole run at
-commit 1b58a65 give SIGNOFF PASS, both pass sign-off's release bars at
-commit 3a3213b (release 1.1), and every own check of ``make signoff``
-passes. Table 10 gives what the chip must still plan around.
+On the build of run R16 the pipe's whole run gives @R16:pipe sign-off verdict@
+and the engine's whole run @R16:engine sign-off verdict@, and the own checks
+of ``make signoff`` give @R16:own checks result@. R16 has not been judged
+under sign-off's release bars. Table 10 gives what the chip must still plan
+around.
 
-.. list-table:: Table 10. Known limitations, run R15
+.. list-table:: Table 10. Known limitations, run R16
    :header-rows: 1
    :widths: 24 52 24
 
@@ -586,33 +594,35 @@ passes. Table 10 gives what the chip must still plan around.
      - Figure
      - Effect on the chip
    * - ``tx*_ready`` window
-     - sign-off: setup +2.46 ps at SS and hold +6.49 ps at FF (both
-       ``tx2_ready``, mbist); flat: setup +2.97 ps at SS and hold +3.48 ps
-       at FF (both ``tx2_ready``, func)
-     - earliest arrival 3.4 ps before, latest 342.4 ps after the reference
+     - sign-off: setup +7.70 ps at SS (``tx2_ready``) and hold +5.50 ps at
+       FF (``tx0_ready``); flat: setup +5.39 ps at SS (``tx2_ready``) and
+       hold +1.56 ps at FF (``tx0_ready``), each in func and mbist alike
+     - earliest arrival 1.5 ps before, latest 345.3 ps after the reference
        arrival (section 4.2)
    * - Pipes' views against flat timing
      - the engine timed with the pipes' views and flat timing differ by up to
-       1.4 ps of setup and 3.6 ps of hold on ``tx*_ready``, by 5.2 ps on
-       ``rx*_data`` in mbist, and by 14 to 66 ps on the ``rx*_ready`` and
-       ``tx*_data`` output classes, where the timers count an output
-       budget's reference differently (run record R15, sections 3 and 8)
-     - every reading passes every class; section 4.2 takes the smaller
-       margin of the two readings
+       2.4 ps of setup and 3.9 ps of hold on ``tx*_ready``, by 5.4 ps on
+       ``rx*_data`` (hold at FF), and by 20.9 to 77.7 ps on the
+       ``rx*_ready`` and ``tx*_data`` output classes, where the timers count
+       an output budget's reference differently (run record R15, sections 3
+       and 8)
+     - every reading passes every class; section 4.2 takes the smaller margin
+       of the two readings
    * - Timing views
-     - clock-to-output arcs without derate, which the view writer cannot
-       add, and which the integration constraints give the engine's
-       instance; ``scan_out`` up to 19.0 ps later than flat
-       (``scan_out[17]`` at SS, run R15), every other port class within
+     - clock-to-output arcs without derate, which the view writer cannot add,
+       and which the integration constraints give the engine's instance;
+       ``scan_out`` up to 21.6 ps later than flat (``scan_out[16]`` at SS, run
+       R16), ``tdi`` up to 11.8 ps apart (SS), every other port class within
        10 ps; functional mode only
-     - read the integration constraints whole; time scan wiring flat with
-       the pipe's netlist and extraction (sections 4.3 and 4.4)
+     - read the integration constraints whole; time scan wiring flat with the
+       pipe's netlist and extraction, and take ``tdi`` hold from flat timing
+       (sections 4.3 and 4.4)
    * - Throughput
      - 3.0 Tb/s an engine, half of the two-lane plan
      - section 7
    * - MBIST power
-     - each pipe taken at its workload power, 80.83 mW, in the engine's
-       MBIST figure
+     - each pipe taken at its workload power, @R16:pipe power workload@, in
+       the engine's MBIST figure
      - section 8.1
    * - Second power case
      - the one-beat stream (60-byte downlink packets, a lookup every cycle)
@@ -627,15 +637,16 @@ passes. Table 10 gives what the chip must still plan around.
        sign-off
      - the chip's crossing check should cover them
    * - Equivalence
-     - 224 of 34,768 compare points at the engine (registers of the
-       sequencer and the shadow's read response) and 322 of 54,703 at the
+     - @R16:engine random compare points@ of @R16:engine compare points@ at
+       the engine (@R16:engine random compare registers@) and
+       @R16:pipe random compare points@ of @R16:pipe compare points@ at the
        pipe rest on 20,000 random cycles, not a proof
      - none expected; a full proof is open
    * - Stuck-at coverage
      - not known for either level (Tumen-MUP Engine Test Note, section 5.4)
      - the production test program needs its own ATPG run
    * - Surviving mutants
-     - one in the pipe (24) and five in the engine (1, 11, 21, 29, 98) in
-       the mutation checks of run R15, each argued in run records R12 and
-       R13
+     - @R16:pipe surviving mutants@ in the pipe and
+       @R16:engine surviving mutants@ in the engine in the mutation checks of
+       run R16, @R16:where each survivor is argued@
      - none

@@ -9,12 +9,12 @@ Tumen-MUP Engine Test Note
 ------------------------------
 
 This note is for the test team that writes the production program of
-``mup_engine``. Every figure names the run it came from, and run R15 is the
-build read here: both levels laid out at commit 85c9734 and judged whole by
-sign-off at commit 1b58a65 (run record R15). Release 1.1 is that build. The
-test ports and registers are defined in Tumen-MUP Engine Interface, sections
-2.1, 6 and 8, and the test structure in Tumen-MUP Engine Specification,
-section 7.
+``mup_engine``. Every figure names the run it came from, and run R16 is the
+build read here: the build of commit 26906d8, laid out and judged whole by
+sign-off (run record R16). R16 is not a release, and release 1.1 is run R15.
+The test ports and registers are defined in Tumen-MUP Engine Interface,
+sections 2.1, 6 and 8, and the test structure in Tumen-MUP Engine
+Specification, section 7.
 
 The TAP (``u_tap``) follows IEEE 1149.1 with a 4-bit instruction register
 that captures 0001. TMS and TDI are sampled on the rising edge of ``tck``,
@@ -38,11 +38,12 @@ The IDCODE is ``{version, part, manufacturer, 1}``: version 0x1 in bits
 31:28, part 0x4D50 in bits 27:12, the manufacturer field in bits 11:1 and a 1
 in bit 0. The manufacturer field is the 11-bit parameter ``MANUFACTURER`` of
 ``mup_tap``, 0 by default, which gives 0x14D50001. ``mup_engine`` instantiates
-the TAP without overriding it, so the netlists of run R15 carry 0, and the
-gate-level TAP run on them reads 0x14D50001. The integrator sets the field by
-overriding ``MANUFACTURER`` at ``u_tap``, which changes the top's RTL after
-its freeze and needs the top synthesized and signed off again. The register
-then reads ``0x14D50001 | (MANUFACTURER << 1)``.
+the TAP without overriding it, so the netlists of run R16 carry 0, and the
+gate-level TAP run on them reads @R16:gate-level TAP run IDCODE@. The
+integrator sets the field by overriding ``MANUFACTURER`` at ``u_tap``, which
+changes the top's RTL after its freeze and needs the top synthesized and
+signed off again. The register then reads
+``0x14D50001 | (MANUFACTURER << 1)``.
 
 All data registers share one 32-bit shift register. BYPASS and SCAN use its
 bit 0, IDCODE bits 31:0 and MBIST bits 26:0, and each shifts least
@@ -149,28 +150,30 @@ with 14 core periods to settle, so ``scan_en`` is not timed at speed. At-speed
 patterns must therefore launch on capture: after the last shift,
 ``scan_en`` falls and settles, two ``core_clk`` pulses 678 ps apart launch and
 capture, and ``scan_en`` rises again before the next shift. Launch on shift is
-not supported. Table 4 gives the slack of the test modes at run R15.
+not supported. Table 4 gives the slack of the test modes at run R16.
 
-.. table:: Table 4. Slack in the test modes, run R15
+.. table:: Table 4. Slack in the test modes, run R16
 
-   =========================  =====================  =====================
-   Timing                     Shift (10 ns)          Capture (678 ps)
-   =========================  =====================  =====================
-   Engine sign-off, setup SS  +214.0 ps              +3.9 ps
-   Engine sign-off, hold FF   +6.9 ps                +6.9 ps
-   Pipe sign-off, setup SS    +786.1 ps              +14.6 ps
-   Pipe sign-off, hold FF     +12.8 ps               +3.5 ps
-   Flat timing, setup SS      +153.8 ps              +3.0 ps
-   Flat timing, hold FF       +6.9 ps                +3.5 ps
-   =========================  =====================  =====================
+   =========================  ==================================  ==================================
+   Timing                     Shift (10 ns)                       Capture (678 ps)
+   =========================  ==================================  ==================================
+   Engine sign-off, setup SS  @R16:engine setup SS shift@         @R16:engine setup SS capture@
+   Engine sign-off, hold FF   @R16:engine hold FF shift@          @R16:engine hold FF capture@
+   Pipe sign-off, setup SS    @R16:pipe setup SS shift@           @R16:pipe setup SS capture@
+   Pipe sign-off, hold FF     @R16:pipe hold FF shift@            @R16:pipe hold FF capture@
+   Flat timing, setup SS      +187.3 ps                           +2.9 ps
+   Flat timing, hold FF       +7.1 ps                             +1.6 ps
+   =========================  ==================================  ==================================
 
 The sign-off figures are the ``setup_slack_*`` and ``hold_slack_*`` keys of
-each level's whole sign-off report, the engine's from its run at commit
-1b58a65. The flat figures come from the project's flat timing check, which
-reads sign-off's extraction of both levels. Every test-mode figure is met.
-In capture the engine's setup, the pipe's hold and both flat figures are
-bound at the lane ports ``tx*_ready``, whose window Tumen-MUP Engine
-Integration Note, section 4.2, gives.
+each level's whole sign-off report, each from its run on the build of commit
+26906d8. The flat figures come from the project's flat timing check, which
+reads sign-off's extraction of both levels. Every test-mode figure is met. In
+capture the flat hold is bound at the lane ports ``tx*_ready``, whose window
+Tumen-MUP Engine Integration Note, section 4.2, gives, and the flat setup
+inside the pipes, at the hash sums (``u_lane0.u_hash.low_sum[19]`` of
+``u_pipe2`` and ``u_pipe3``). The sign-off figures in capture are bound at
+@R16:worst capture endpoints of both levels' sign-off@.
 
 2.3 Held during capture
 -----------------------
@@ -249,26 +252,26 @@ The engine has 24 chains. Chain ``k`` for ``k`` = 0 to 15 runs from
 ``scan_out[k]`` with one lockup latch ``scan_lockup_<k>`` at its end. Every
 scan flop (``SDFH``) drives only QN, so each flop inverts the shifted bit, and
 the inverts column gives the parity of the whole chain. Table 6 gives the
-chains from the gate-level scan run on the routed netlists of run R15, which
-measured every length as the hand-off's chain files give it. The lengths are
-unchanged from run R14.
+chains from the gate-level scan run on the routed netlists of run R16, which
+measured every length as the hand-off's chain files give it. The lengths
+differ from those of release 1.1 (run R15).
 
-.. table:: Table 6. Engine scan chains, run R15
+.. table:: Table 6. Engine scan chains, run R16
 
    ==========  ==========================  ==========  ============  =======  =======
    Chains      Through                     Pipe chain  Engine flops  Latches  Inverts
    ==========  ==========================  ==========  ============  =======  =======
-   0, 4, 8     ``u_pipe0`` to ``u_pipe3``  1,108       4,432         4        no
-   13 others   ``u_pipe0`` to ``u_pipe3``  1,109       4,436         4        no
-   16, 17, 18  top                                     1,211         1        yes
-   19          top                                     1,212         1        no
-   20, 21, 22  top                                     1,211         1        yes
-   23          top                                     1,212         1        no
+   7, 15       ``u_pipe0`` to ``u_pipe3``  1,121       4,484         4        no
+   14 others   ``u_pipe0`` to ``u_pipe3``  1,120       4,480         4        no
+   16          top                                     1,212         1        no
+   17, 18, 19  top                                     1,213         1        yes
+   20          top                                     1,212         1        no
+   21, 22, 23  top                                     1,213         1        yes
    ==========  ==========================  ==========  ============  =======  =======
 
-A pipe holds 17,741 scan flops and the top 9,690, and no scan flop is left
-unchained (gate-level scan run, R15). The spare flops (section 5.3) are off
-the chains. The longest chain takes 4,436 shift cycles. The lockup latches
+A pipe holds 17,922 scan flops and the top 9,702, and no scan flop is left
+unchained (gate-level scan run, R16). The spare flops (section 5.3) are off
+the chains. The longest chain takes 4,484 shift cycles. The lockup latches
 add no shift cycle.
 
 The gate-level runs simulate copies of the routed netlists, and since commit
@@ -277,14 +280,15 @@ every pin is on its tie net cannot reach another net, and the simulator
 spent 390 s on the scan run of R15's netlists with the groups against 5 s
 without them. A group with a cell in use, as after a metal-only change,
 stays whole, which the ``gate-spares-kept`` case of ``make gate-negative``
-checks. The gate-level figures of this note come from the runs of
-``make signoff`` on R15's build, which still simulated every group.
+checks. The gate-level figures of this note come from the runs on R16's
+build, which leave out the 12 idle groups of each pipe and the 40 of the
+top.
 
 3.2 Chain description files
 ---------------------------
 
 One description file per chain, ``chain_00.txt`` to ``chain_23.txt``, is
-committed under ``handoff/scan/`` (run R15, commit 1b58a65). Each file lists
+committed under ``handoff/scan/`` (run R16, commit 26906d8). Each file lists
 the chain in shift order, from ``scan_in[k]`` to ``scan_out[k]``, one line per
 cell, with the instance name, the cell type, the scan input pin (``SI`` of a
 scan flop, ``D`` of a lockup latch), the output pin (``QN`` of a scan flop,
@@ -350,11 +354,12 @@ every bit of each read with the expected background.
 
 The march is 10 operations a word, 20,480 cycles, and ``done`` rises at most
 20,600 cycles after the start is taken (Tumen-MUP Engine Interface, section
-6.2). From the Update-DR that starts it to the Capture-DR that reads done,
-the bench measured 21,582 cycles on the RTL (run R16) and on the routed
-netlists (run R15), against the limit of 25,000 cycles. That figure is an
-upper bound that includes the TAP polling: done is seen only at the
-Capture-DR of a poll, and each poll is a register scan at the 20 ns ``tck``.
+6.2). From the Update-DR that starts it to the Capture-DR that reads done, the
+bench measured 21,582 cycles on the RTL (run R16) and
+@R16:gate-level MBIST run, cycles@ on the routed netlists (run R16), against
+the limit of 25,000 cycles. That figure is an upper bound that includes the
+TAP polling: done is seen only at the Capture-DR of a poll, and each poll is a
+register scan at the 20 ns ``tck``.
 
 4.3 Pass, fail and the failing macro
 ------------------------------------
@@ -383,21 +388,23 @@ which collects ``{shadow fails, pipe 3, ..., pipe 0}`` from the buses that
 ``mup_engine`` connects, and of each pipe's ``mbist_fail[4:0]``. In the
 bench's fault run (run R16) a cell stuck at 1 in macro 19 (the path table of
 ``u_pipe3``) gave fail bits 0x080000, bit 19 alone, and the gate-level fault
-runs on the routed netlists of R15 each found their drawn macro alone:
-seed 1 macro 19 (0x080000), seed 3 macro 21, shadow bank 1 (0x200000), and
-seed 5 macro 0 (0x000001).
+runs on the routed netlists of R16 gave
+@R16:gate-level MBIST fault runs, seed, drawn macro and fail bits of each@.
 
 4.4 Power
 ---------
 
-Sign-off's all-macro MBIST run of R15 (``power_mw``, at TT, activity over the
-march) gives 346.2 mW for the engine and 61.74 mW for one pipe. The engine's
-figure counts each pipe at the 80.83 mW of its workload run, since sign-off
-gives a hardened block its own run's power alone, so no figure yet gives the
-whole engine with every pipe in MBIST. With the pipes at 61.74 mW it would be
-about 76 mW lower. The static drop in MBIST is 1.79% on VDD and 1.54% on VSS
-at the top, 0.19% and 0.21% in a pipe, and 1.996% summed (each level's worse
-rail), against 2.4%.
+Sign-off's all-macro MBIST run of R16 (``power_mw``, at TT, activity over the
+march) gives @R16:engine power MBIST@ for the engine and
+@R16:pipe power MBIST@ for one pipe. The engine's figure counts each pipe at
+the @R16:pipe power workload@ of its workload run, since sign-off gives a
+hardened block its own run's power alone, so no figure yet gives the whole
+engine with every pipe in MBIST. With the pipes at @R16:pipe power MBIST@ it
+would be about @R16:four times the pipe's workload less MBIST power@ lower.
+The static drop in MBIST is @R16:engine drop MBIST VDD@ on VDD and
+@R16:engine drop MBIST VSS@ on VSS at the top, @R16:pipe drop MBIST VDD@ and
+@R16:pipe drop MBIST VSS@ in a pipe, and @R16:summed drop MBIST@ summed (each
+level's worse rail), against 2.4%.
 
 5 Stuck-at ATPG
 ===============
@@ -409,7 +416,7 @@ An ATPG tool needs the routed netlists of both levels, the cell models, the
 chains of Table 6 (or the files of 3.2), the macros as black boxes behind
 their bypass registers, and this protocol. Each pattern is:
 
-1. ``scan_en`` 1, 4,436 shift pulses of ``core_clk`` at 10 ns, loading every
+1. ``scan_en`` 1, 4,484 shift pulses of ``core_clk`` at 10 ns, loading every
    chain while the previous pattern unloads (shorter chains padded at their
    start).
 2. ``scan_en`` 0 and settled, primary inputs applied.
@@ -452,11 +459,11 @@ Table 9 gives the constraints held through every pattern.
 ------------------
 
 Table 10 gives the sequential cells off the chains, counted in the routed
-netlists of run R15. The tool must model them as non-scan state, the TAP
+netlists of run R16. The tool must model them as non-scan state, the TAP
 and mode registers as the constants of Table 9, and the spare flops as
 constants.
 
-.. table:: Table 10. Non-scan cells, run R15
+.. table:: Table 10. Non-scan cells, run R16
 
    ==========================  =====  ========================================
    Cells                       Count  Where
@@ -477,7 +484,7 @@ synchronizer flops on ``core_clk``. Each spare flop has its clock and data on
 its group's tie net and its output open. Its clock is tied low, so its state
 never changes. The other cells of a spare group have every input tied low and
 every output open. The clock gates, 178 ``ICGx1`` at the top and 14 in each
-pipe (run R15), hold no test state and need their cell model with the test
+pipe (run R16), hold no test state and need their cell model with the test
 enable on ``scan_en``.
 
 5.4 Stuck-at coverage: what is known
@@ -527,8 +534,9 @@ That figure is not the pipe's coverage, for four reasons:
 - no generated vector was simulated on the chained netlist through the
   protocol of section 5.1;
 - the write-back and receive units are those of the RTL before the fixes of
-  review rows C7 and C8 (run R13), which the routed netlists of run R15
-  carry.
+  review rows C7 and C8 (run R13), and the receive admission, lookup check
+  and table control units those before the RTL frozen at commit 4eac935,
+  both of which the routed netlists of run R16 carry.
 
 The tool also crashed without a message in 2 of 15 runs and finished when
 run again on the same inputs. A production test program therefore needs a
