@@ -156,14 +156,13 @@ a synchronizer or carries a static mode bit.
 
 Every budget counts from the mean clock arrival at the top's registers, as the
 engine's constraints set it. Sign-off of run R16 measured that arrival
-(``clock_arrival_core_clk_func_*_ns`` in its report) as
-@R16:engine clock arrival SS@ at SS, @R16:engine clock arrival TT@ at TT and
-@R16:engine clock arrival FF@ at FF after the ``core_clk`` pin (release 1.1,
-run R15: 568.4, 448.6 and 384.9 ps). The chip's flops that launch into or
-capture from the engine's ports must therefore see ``core_clk`` at the same
-arrival, that is the engine's pin must lead them by the engine's own insertion
-at each corner. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load
-5 fF. Setup uncertainty is 20 ps and hold uncertainty 10 ps. Table 3 gives the
+(``clock_arrival_core_clk_func_*_ns`` in its report) as 553.0 ps at SS,
+438.3 ps at TT and 377.6 ps at FF after the ``core_clk`` pin (release 1.1, run
+R15: 568.4, 448.6 and 384.9 ps). The chip's flops that launch into or capture
+from the engine's ports must therefore see ``core_clk`` at the same arrival,
+that is the engine's pin must lead them by the engine's own insertion at each
+corner. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF.
+Setup uncertainty is 20 ps and hold uncertainty 10 ps. Table 3 gives the
 budgets that the outside of the engine may use, by mode;
 ``handoff/mup_engine_integration.sdc`` states them for the chip's timing.
 
@@ -259,20 +258,20 @@ flat through both levels, each with sign-off's extraction of run R16
      - +3.78 / +3.78
 
 The sign-off columns are OpenROAD on the engine with the pipes' views, as
-sign-off reads it. The flat columns time both levels' netlists. The mbist
-mode reads as func on every pin. In shift the pins have more than 8.8 ns of
-setup and no hold relation. The two readings differ by up to 2.4 ps on setup
-and 3.9 ps on hold, because each counts the budget from the register nearest its own mean clock arrival (the top's
-registers with the views, every flop flat), and those registers differ in
-their early and late arrivals.
+sign-off reads it. The flat columns time both levels' netlists. The mbist mode
+reads as func on every pin. In shift the pins have more than 8.8 ns of setup
+and no hold relation. The two readings differ by up to 2.4 ps on setup and
+3.9 ps on hold, because each counts the budget from the register nearest its
+own mean clock arrival (the top's registers with the views, every flop flat),
+and those registers differ in their early and late arrivals.
 
 The window follows from the smaller margin of the two readings. Counted from
 the reference arrival of section 4.1 at the same corner, ``tx*_ready`` may
-arrive at the engine's pin as late as 345.3 ps (340 ps and 5.39 ps of setup
-at SS, ``tx2_ready`` flat) and as early as -1.5 ps (1.56 ps of hold at FF,
-``tx0_ready`` flat). The integration
-constraints' range, 0 ps to 340 ps, lies inside it on every pin in every mode.
-A chip change costs picosecond for picosecond:
+arrive at the engine's pin as late as 345.3 ps (340 ps and 5.39 ps of setup at
+SS, ``tx2_ready`` flat) and as early as -1.5 ps (1.56 ps of hold at FF,
+``tx0_ready`` flat). The integration constraints' range, 0 ps to 340 ps, lies
+inside it on every pin in every mode. A chip change costs picosecond for
+picosecond:
 
 - a later ``tx*_ready`` at the pin takes its delay from the setup margin,
   and an earlier one from the hold margin;
@@ -382,12 +381,12 @@ OpenROAD and OpenSTA apply none, which is why the constraints test for the
 view.
 
 Without the derate, every output of the views reads better than flat timing,
-for setup and for hold alike. On R15's SS view (``make views-vs-flat-negative``)
-the lane outputs differ by 34.2 ps (setup) and 37.6 ps (hold), ``rx*_ready``
-by 34.0 and 36.4 ps, ``tdo`` by 42.5 and 49.2 ps, and ``scan_out`` by up to
-70.8 ps, whose paths are longer. R14's FF view read 21 to 25 ps on the lane
-outputs and ``rx*_ready``; no FF view without the derate was timed on R15.
-With the derate, the views give Table 5.
+for setup and for hold alike. On R16's SS view
+(``make views-vs-flat-negative``) the lane outputs differ by 34.3 ps (setup)
+and 37.2 ps (hold), ``rx*_ready`` by 33.9 and 36.0 ps, ``tdo`` by 39.8 and
+50.2 ps, and ``scan_out`` by up to 72.9 ps, whose paths are longer. R16's FF
+view timed the same way reads 21.0 to 24.5 ps on the lane outputs and
+``rx*_ready``. With the derate, the views give Table 5.
 
 5 Reset and initialization
 ==========================
@@ -439,17 +438,15 @@ Tumen-MUP Engine Interface, section 8, with the figures of run R16.
      - 2,077 cycles after ``core_rst_n`` rises; bound 2,500
 
 The 2,077 cycles are the bench's figure in its ``resets``, ``workload``,
-``mbist`` and ``tap`` runs on the RTL of run R16. The engine's sign-off of run
-R16 gives @R16:engine sign-off bench, lanes open after reset@, and the
-gate-level reset run on the routed netlists of R16 gives
-@R16:gate-level reset_lanes_open_cycles@ (``reset_lanes_open_cycles``). The
-``resets`` run measured it again after a core reset in traffic. After MBIST
-the lanes reopen 2,042 cycles after the update that clears ``mbist_mode``
-(bench ``mbist``, run R16). The tables then hold no session and no path row,
-and both source addresses are 0, so the chip's control plane must reload them.
-A core reset leaves the TAP untouched, and a TAP reset leaves traffic
-untouched unless ``mbist_mode`` was 1. The chip must not tie ``trst_n`` to its
-core reset.
+``mbist`` and ``tap`` runs on the RTL and in the engine's sign-off of run R16,
+and the gate-level reset run on the routed netlists of R16 gave the same
+(``reset_lanes_open_cycles``). The ``resets`` run measured it again after a
+core reset in traffic. After MBIST the lanes reopen 2,042 cycles after the
+update that clears ``mbist_mode`` (bench ``mbist``, run R16). The tables then
+hold no session and no path row, and both source addresses are 0, so the
+chip's control plane must reload them. A core reset leaves the TAP untouched,
+and a TAP reset leaves traffic untouched unless ``mbist_mode`` was 1. The chip
+must not tie ``trst_n`` to its core reset.
 
 6 Lanes and configuration
 =========================
@@ -521,20 +518,18 @@ whole run on the build of commit 26906d8.
 
 .. table:: Table 8. Power at TT, run R16
 
-   ==============  ===============================  ===============================  ======================================================
-   Level           Workload                         MBIST                            Reports
-   ==============  ===============================  ===============================  ======================================================
-   ``mup_engine``  @R16:engine power workload@      @R16:engine power MBIST@         ``signoff/mup_engine``, ``signoff/mbist_mup_engine``
-   ``mup_pipe``    @R16:pipe power workload@        @R16:pipe power MBIST@           ``signoff/mup_pipe``, ``signoff/mbist_mup_pipe``
-   ==============  ===============================  ===============================  ======================================================
+   ==============  =========  =========  ====================================================
+   Level           Workload   MBIST      Reports
+   ==============  =========  =========  ====================================================
+   ``mup_engine``  351.8 mW   348.6 mW   ``signoff/mup_engine``, ``signoff/mbist_mup_engine``
+   ``mup_pipe``    81.38 mW   62.12 mW   ``signoff/mup_pipe``, ``signoff/mbist_mup_pipe``
+   ==============  =========  =========  ====================================================
 
-The engine's figures count each pipe as a macro at the
-@R16:pipe power workload@ of its own workload run, in MBIST too, since
-sign-off gives a hardened block its own run's power alone. Of the engine's
-@R16:engine power workload@ at the workload, @R16:engine macro power workload@
-is macro power (``macro_power_mw``, the four pipes and the three shadow
-macros). With each pipe at its MBIST power of @R16:pipe power MBIST@ the
-engine would read about @R16:four times the pipe's workload less MBIST power@
+The engine's figures count each pipe as a macro at the 81.38 mW of its own
+workload run, in MBIST too, since sign-off gives a hardened block its own
+run's power alone. Of the engine's 351.8 mW at the workload, 340.8 mW is macro
+power (``macro_power_mw``, the four pipes and the three shadow macros). With
+each pipe at its MBIST power of 62.12 mW the engine would read about 77 mW
 less in MBIST, and no run gives that figure. The activity comes from runs
 without cell delays, so glitch power is left out, and macro power is what
 Liberty and the SRAM powers of Tumen-MUP Engine Specification, section 9,
@@ -554,19 +549,19 @@ the summed drop of ``make summed-drop``.
 
 .. table:: Table 9. Static drop, run R16
 
-   ====================  =====  ==================================  ==================================  ==================================
-   Level                 Limit  Workload,                           MBIST,                              Worst point
-                                VDD / VSS                           VDD / VSS
-   ====================  =====  ==================================  ==================================  ==================================
-   ``mup_engine`` top    2.0%   @R16:engine drop workload VDD/VSS@  @R16:engine drop MBIST VDD/VSS@     @R16:engine drop worst point@
-   ``mup_pipe``          0.4%   @R16:pipe drop workload VDD/VSS@    @R16:pipe drop MBIST VDD/VSS@       @R16:pipe drop worst point@
-   Summed                2.4%   @R16:summed drop workload@          @R16:summed drop MBIST@
-   ====================  =====  ==================================  ==================================  ==================================
+   ====================  =====  ===============  ===============  ==========================
+   Level                 Limit  Workload,        MBIST,           Worst point
+                                VDD / VSS        VDD / VSS
+   ====================  =====  ===============  ===============  ==========================
+   ``mup_engine`` top    2.0%   1.81% / 1.56%    1.80% / 1.55%    ``u_pipe0``, (102.4, 86.2)
+   ``mup_pipe``          0.4%   0.18% / 0.20%    0.18% / 0.19%    inside the pipe
+   Summed                2.4%   2.005%           1.995%
+   ====================  =====  ===============  ===============  ==========================
 
-The engine's VDD drop is @R16:engine drop VDD mV@ at the workload
-(``ir_drop_mv``), at @R16:engine drop VDD place@, which the top's grid feeds,
-and it counts the pipes' current. The summed figure adds each level's worse
-rail (``ir_drop_pct``), which in run R16 is @R16:worse rail of each level@.
+The engine's VDD drop is 12.7 mV at the workload (``ir_drop_mv``), at the pipe
+``u_pipe0``'s power pins, which the top's grid feeds, and it counts the pipes'
+current. The summed figure adds each level's worse rail (``ir_drop_pct``),
+which in run R16 is VDD at the top and VSS in the pipe.
 
 The chip's grid must give what the analysis assumed: bumps at 50 um pitch,
 VDD and VSS alternating, in phase with the engine's M9 straps so that each
@@ -580,11 +575,12 @@ analysis run again.
 9 Known limitations
 ===================
 
-On the build of run R16 the pipe's whole run gives @R16:pipe sign-off verdict@
-and the engine's whole run @R16:engine sign-off verdict@, and the own checks
-of ``make signoff`` give @R16:own checks result@. R16 has not been judged
-under sign-off's release bars. Table 10 gives what the chip must still plan
-around.
+On the build of run R16 the pipe's whole run gives SIGNOFF PASS and the
+engine's whole run SIGNOFF FAIL, on its mutation check alone (25 of 30 mutants
+caught, against 85%), and every own check of ``make signoff`` passes except
+the pipe's utilization (64.2% of its free core against 63% within one point).
+R16 has not been judged under sign-off's release bars. Table 10 gives what the
+chip must still plan around.
 
 .. list-table:: Table 10. Known limitations, run R16
    :header-rows: 1
@@ -621,8 +617,8 @@ around.
      - 3.0 Tb/s an engine, half of the two-lane plan
      - section 7
    * - MBIST power
-     - each pipe taken at its workload power, @R16:pipe power workload@, in
-       the engine's MBIST figure
+     - each pipe taken at its workload power, 81.38 mW, in the engine's MBIST
+       figure
      - section 8.1
    * - Second power case
      - the one-beat stream (60-byte downlink packets, a lookup every cycle)
@@ -637,16 +633,19 @@ around.
        sign-off
      - the chip's crossing check should cover them
    * - Equivalence
-     - @R16:engine random compare points@ of @R16:engine compare points@ at
-       the engine (@R16:engine random compare registers@) and
-       @R16:pipe random compare points@ of @R16:pipe compare points@ at the
+     - 201 of 34,804 compare points at the engine (registers of the
+       sequencer and the shadow's read response) and 320 of 55,247 at the
        pipe rest on 20,000 random cycles, not a proof
      - none expected; a full proof is open
    * - Stuck-at coverage
      - not known for either level (Tumen-MUP Engine Test Note, section 5.4)
      - the production test program needs its own ATPG run
    * - Surviving mutants
-     - @R16:pipe surviving mutants@ in the pipe and
-       @R16:engine surviving mutants@ in the engine in the mutation checks of
-       run R16, @R16:where each survivor is argued@
-     - none
+     - two in the pipe (24, 26) and six in the engine (1, 10, 21, 24, 29
+       and control mutant 98) in the mutation checks of run R16, so the
+       engine catches 25 of 30 against sign-off's 85%. Pipe survivor 24 and
+       engine survivors 1, 10, 21, 29 and 98 are of the classes argued in
+       run records R12 and R13 (engine 10 a collar's bypass register, as
+       R12's 11). Pipe survivor 26 and engine survivor 24, in the lane's
+       receive and admission logic, rest on no argument
+     - the engine's sign-off fails on this check

@@ -39,11 +39,10 @@ The IDCODE is ``{version, part, manufacturer, 1}``: version 0x1 in bits
 in bit 0. The manufacturer field is the 11-bit parameter ``MANUFACTURER`` of
 ``mup_tap``, 0 by default, which gives 0x14D50001. ``mup_engine`` instantiates
 the TAP without overriding it, so the netlists of run R16 carry 0, and the
-gate-level TAP run on them reads @R16:gate-level TAP run IDCODE@. The
-integrator sets the field by overriding ``MANUFACTURER`` at ``u_tap``, which
-changes the top's RTL after its freeze and needs the top synthesized and
-signed off again. The register then reads
-``0x14D50001 | (MANUFACTURER << 1)``.
+gate-level TAP run on them reads 0x14D50001. The integrator sets the field by
+overriding ``MANUFACTURER`` at ``u_tap``, which changes the top's RTL after
+its freeze and needs the top synthesized and signed off again. The register
+then reads ``0x14D50001 | (MANUFACTURER << 1)``.
 
 All data registers share one 32-bit shift register. BYPASS and SCAN use its
 bit 0, IDCODE bits 31:0 and MBIST bits 26:0, and each shifts least
@@ -154,26 +153,25 @@ not supported. Table 4 gives the slack of the test modes at run R16.
 
 .. table:: Table 4. Slack in the test modes, run R16
 
-   =========================  ==================================  ==================================
-   Timing                     Shift (10 ns)                       Capture (678 ps)
-   =========================  ==================================  ==================================
-   Engine sign-off, setup SS  @R16:engine setup SS shift@         @R16:engine setup SS capture@
-   Engine sign-off, hold FF   @R16:engine hold FF shift@          @R16:engine hold FF capture@
-   Pipe sign-off, setup SS    @R16:pipe setup SS shift@           @R16:pipe setup SS capture@
-   Pipe sign-off, hold FF     @R16:pipe hold FF shift@            @R16:pipe hold FF capture@
-   Flat timing, setup SS      +187.3 ps                           +2.9 ps
-   Flat timing, hold FF       +7.1 ps                             +1.6 ps
-   =========================  ==================================  ==================================
+   =========================  =====================  =====================
+   Timing                     Shift (10 ns)          Capture (678 ps)
+   =========================  =====================  =====================
+   Engine sign-off, setup SS  +239.4 ps              +7.7 ps
+   Engine sign-off, hold FF   +7.1 ps                +5.5 ps
+   Pipe sign-off, setup SS    +775.0 ps              +3.2 ps
+   Pipe sign-off, hold FF     +13.4 ps               +4.5 ps
+   Flat timing, setup SS      +187.3 ps              +2.9 ps
+   Flat timing, hold FF       +7.1 ps                +1.6 ps
+   =========================  =====================  =====================
 
 The sign-off figures are the ``setup_slack_*`` and ``hold_slack_*`` keys of
 each level's whole sign-off report, each from its run on the build of commit
 26906d8. The flat figures come from the project's flat timing check, which
 reads sign-off's extraction of both levels. Every test-mode figure is met. In
-capture the flat hold is bound at the lane ports ``tx*_ready``, whose window
-Tumen-MUP Engine Integration Note, section 4.2, gives, and the flat setup
-inside the pipes, at the hash sums (``u_lane0.u_hash.low_sum[19]`` of
-``u_pipe2`` and ``u_pipe3``). The sign-off figures in capture are bound at
-@R16:worst capture endpoints of both levels' sign-off@.
+capture the engine's setup and hold, the pipe's hold and the flat hold are
+bound at the lane ports ``tx*_ready``, whose window Tumen-MUP Engine
+Integration Note, section 4.2, gives, and the pipe's setup and the flat setup
+inside the pipes, at the hash sums (``u_lane0.u_hash.low_sum[19]``).
 
 2.3 Held during capture
 -----------------------
@@ -355,11 +353,10 @@ every bit of each read with the expected background.
 The march is 10 operations a word, 20,480 cycles, and ``done`` rises at most
 20,600 cycles after the start is taken (Tumen-MUP Engine Interface, section
 6.2). From the Update-DR that starts it to the Capture-DR that reads done, the
-bench measured 21,582 cycles on the RTL (run R16) and
-@R16:gate-level MBIST run, cycles@ on the routed netlists (run R16), against
-the limit of 25,000 cycles. That figure is an upper bound that includes the
-TAP polling: done is seen only at the Capture-DR of a poll, and each poll is a
-register scan at the 20 ns ``tck``.
+bench measured 21,582 cycles on the RTL and on the routed netlists (run R16),
+against the limit of 25,000 cycles. That figure is an upper bound that
+includes the TAP polling: done is seen only at the Capture-DR of a poll, and
+each poll is a register scan at the 20 ns ``tck``.
 
 4.3 Pass, fail and the failing macro
 ------------------------------------
@@ -388,23 +385,21 @@ which collects ``{shadow fails, pipe 3, ..., pipe 0}`` from the buses that
 ``mup_engine`` connects, and of each pipe's ``mbist_fail[4:0]``. In the
 bench's fault run (run R16) a cell stuck at 1 in macro 19 (the path table of
 ``u_pipe3``) gave fail bits 0x080000, bit 19 alone, and the gate-level fault
-runs on the routed netlists of R16 gave
-@R16:gate-level MBIST fault runs, seed, drawn macro and fail bits of each@.
+runs on the routed netlists of R16 each found their drawn macro alone:
+seed 1 macro 19 (0x080000), seed 3 macro 21, shadow bank 1 (0x200000), and
+seed 5 macro 0 (0x000001).
 
 4.4 Power
 ---------
 
 Sign-off's all-macro MBIST run of R16 (``power_mw``, at TT, activity over the
-march) gives @R16:engine power MBIST@ for the engine and
-@R16:pipe power MBIST@ for one pipe. The engine's figure counts each pipe at
-the @R16:pipe power workload@ of its workload run, since sign-off gives a
-hardened block its own run's power alone, so no figure yet gives the whole
-engine with every pipe in MBIST. With the pipes at @R16:pipe power MBIST@ it
-would be about @R16:four times the pipe's workload less MBIST power@ lower.
-The static drop in MBIST is @R16:engine drop MBIST VDD@ on VDD and
-@R16:engine drop MBIST VSS@ on VSS at the top, @R16:pipe drop MBIST VDD@ and
-@R16:pipe drop MBIST VSS@ in a pipe, and @R16:summed drop MBIST@ summed (each
-level's worse rail), against 2.4%.
+march) gives 348.6 mW for the engine and 62.12 mW for one pipe. The engine's
+figure counts each pipe at the 81.38 mW of its workload run, since sign-off
+gives a hardened block its own run's power alone, so no figure yet gives the
+whole engine with every pipe in MBIST. With the pipes at 62.12 mW it would be
+about 77 mW lower. The static drop in MBIST is 1.80% on VDD and 1.55% on VSS
+at the top, 0.18% and 0.19% in a pipe, and 1.995% summed (each level's worse
+rail), against 2.4%.
 
 5 Stuck-at ATPG
 ===============
