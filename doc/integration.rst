@@ -575,10 +575,10 @@ analysis run again.
 9 Known limitations
 ===================
 
-On the build of run R16 the pipe's whole run gives SIGNOFF PASS and the
-engine's whole run SIGNOFF FAIL, on its mutation check alone (25 of 30 mutants
-caught, against 85%), and every own check of ``make signoff`` passes except
-the pipe's utilization (64.2% of its free core against 63% within one point).
+On the build of run R16 both levels give SIGNOFF PASS, the pipe at commit
+0fbe7ed and the engine at commit 9ba4a94, which adds two bench cases, and
+every own check of ``make signoff`` passes except the pipe's utilization
+(64.2% of its free core against 63% within one point).
 R16 has not been judged under sign-off's release bars. Table 10 gives what the
 chip must still plan around.
 
@@ -641,11 +641,11 @@ chip must still plan around.
      - not known for either level (Tumen-MUP Engine Test Note, section 5.4)
      - the production test program needs its own ATPG run
    * - Surviving mutants
-     - two in the pipe (24, 26) and six in the engine (1, 10, 21, 24, 29
-       and control mutant 98) in the mutation checks of run R16, so the
-       engine catches 25 of 30 against sign-off's 85%. Pipe survivor 24 and
-       engine survivors 1, 10, 21, 29 and 98 are of the classes argued in
-       run records R12 and R13 (engine 10 a collar's bypass register, as
-       R12's 11). Pipe survivor 26 and engine survivor 24, in the lane's
-       receive and admission logic, rest on no argument
-     - the engine's sign-off fails on this check
+     - pipe 24 and 26 at commit 0fbe7ed, engine 1, 10, 21, 29 and control
+       mutant 98 at commit 9ba4a94 (26 of 30 caught against sign-off's
+       85%), run R16. Engine survivors 1, 10, 21, 29 and 98 and pipe
+       survivor 24 are of the classes argued in run records R12 and R13
+       (engine 10 a collar's bypass register, as R12's 11). Pipe survivor 26
+       fails bench run ``config_short`` since commit 482f326, which the
+       pipe's whole run has not repeated
+     - none for the chip
