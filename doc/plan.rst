@@ -786,7 +786,10 @@ gives it the master, among the SLVT and LVT buffers of seven sizes, with the
 widest smaller margin of setup at SS and hold at FF less 4 ps, since flat
 timing reads these pins' hold up to 3 ps worse than the pipes' views do. It
 may also resize the pipe's clock tap where that keeps the design's worst
-setup and hold. The
+setup and hold. Register paths that the pipe's repair leaves within 3 ps of
+zero get cells of the faster threshold with the same footprint, one at a
+time, and a cell between a port and a register is never changed, since the
+engine reads those paths through the pipe's views. The
 EtherType bytes of ``rx*_data`` (12, 13, 16 and 17) also feed the
 ``rx*_ready`` decision (3.2), and layout repairs them against 375 ps. Table 14
 gives the pipe's budgets.
