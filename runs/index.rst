@@ -186,6 +186,16 @@ from sign-off's slack check with its own extraction. Table 1 lists the runs.
      - 58 (pipe), 271 (engine)
      - 0 (router)
      - pipe 27,635 die; engine 163,445 die
+   * - R16
+     - pipe, engine
+     - 4eac935
+     - RTL repairs, mbist_mode timed, pipe threshold swaps, whole sign-off
+     - engine +7.7 (func, sign-off); pipe +3.2; flat +2.9 (func, capture, mbist)
+     - 0 (sign-off)
+     - engine +5.5 at FF (sign-off); pipe +4.5; flat +1.6 at FF
+     - 53 (pipe), 24 (engine)
+     - 0 (router)
+     - pipe 27,635 die; engine 163,445 die
 
 R02 and R03 were made from RTL with the staging-register fault and are
 superseded by R04. R06 records the testbench runs and the mutation check,

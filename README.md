@@ -13,7 +13,7 @@ at 1.475 GHz (678 ps), with full scan.
 
 ![Engine layout](doc/images/engine_layout.png)
 
-The picture shows the routed engine of run R15, 945.9 x 172.8 um, with the
+The picture shows the routed engine of run R16, 945.9 x 172.8 um, with the
 four pipes and the top slot between `u_pipe1` and `u_pipe2`; the M8 and M9
 supply straps are left out. [The routed pipe](doc/images/pipe_layout.png) is
 beside it; `make doc-images` makes both from the routed layouts.
@@ -35,55 +35,51 @@ Releases are named by their commit.
 | 1.0 | 65b226a | R14 | both levels SIGNOFF PASS under the release bars |
 | 1.1 | 3a3213b | R15 | both levels SIGNOFF PASS under the release bars |
 
-**Release 1.1** (commit 3a3213b, run R15). Both levels give SIGNOFF PASS
-on one build, laid out from a clean checkout, and pass sign-off's release
-bars; every own check of `make signoff` passes on the same build. `make
-signoff` ran start to end in a clean checkout of commit 85c9734 with an
-empty `build/`. The pipe gave SIGNOFF PASS. The engine's first whole run
-failed one check, `rebuilt`, because the committed hand-off views were still
-R14's; commit 1b58a65 adds the views of this build, and the engine's whole
-run on the same build at that commit gave SIGNOFF PASS (30 passed, setup
-+2.5 ps, hold +6.5 ps). The own checks cover flat timing through both levels
-in every mode with sign-off's extraction (setup +3.0 ps at SS, hold +3.5 ps
-at FF), the clock hierarchy, the SLVT share, utilization, the GDS without
-dates, the flow's extraction against sign-off's, the MBIST drop runs, the
-summed drop (2.001% at the workload, 1.996% in MBIST, against 2.4%) and the
-gate-level scan, reset, MBIST and TAP runs. `make release` ran both levels
-under the release bars at commit 3a3213b, which changes only tests and
-documents after 1b58a65: SIGNOFF PASS for `mup_pipe` (29 passed) and
-`mup_engine` (31 passed). The figures below come from those runs. The
-release note is [doc/release_1.1.rst](doc/release_1.1.rst) and the run
-record [runs/r15_release_1_1.rst](runs/r15_release_1_1.rst); release 1.0's
-are [doc/release_1.0.rst](doc/release_1.0.rst) and
-[runs/r14_closing.rst](runs/r14_closing.rst). Both levels are routed to GDS
+**Run R16** (build of commit 26906d8). The RTL, frozen at commit 4eac935,
+mends seven faults that release 1.1 showed at the engine's ports, each with
+a bench run that fails on the release RTL: a beat without sop outside a
+packet, a configuration frame too short for its command, source addresses
+that survived a reset, a march that mode 0 did not end, the input rate
+behind a waiting acknowledgment, false 0x15 marks from path row writes, and
+a march that ran under packets a lane still held. Each pipe registers
+`mbist_mode` at its pin, and the switch is timed in every mode. `make
+signoff` ran start to end at commit 0fbe7ed on this build. The pipe gave
+SIGNOFF PASS (28 passed, setup +3.2 ps, hold +4.5 ps). The engine failed
+only its mutation check (25 of 30 caught against 85%); the two bench
+commits that answer its survivor and a pipe survivor followed, and the
+engine's whole run at commit 9ba4a94 on the same build gave SIGNOFF PASS (30 passed, setup +7.7 ps, hold +5.5 ps, mutants 26 of 30).
+The pipe's whole run was not repeated at that commit. Every own check of
+`make signoff` passes but one: the pipe's routed utilization is 64.2%
+against 63% within 1 point. R16 is not a
+release; release 1.1 (commit 3a3213b, run R15) is the last, and its note is
+[doc/release_1.1.rst](doc/release_1.1.rst). The run record is
+[runs/r16_repairs.rst](runs/r16_repairs.rst). Both levels are routed to GDS
 at full size with one lane per pipe (the sizing decision is in run record
-R01), and the RTL is the freeze of commit 23adfad (run R13).
+R01).
 
-Closed in R15: both levels' parasitics in the flow are OpenROAD's extraction
-of the DEF, equal line for line to sign-off's, and the own checks read
-sign-off's; the top's registers are balanced to the pipes' mean flop
-arrival, so that the port budgets take nearly the same origin with the
-pipes' views and flat; every `tx*_ready` pin holds at least +2.46 ps of setup
-and +3.48 ps of hold at SS and FF by sign-off's timer and flat, in every
-mode; spare-cell groups at both levels, held by the placement check in CI;
-the integration constraints carry the derate of the engine's views, and
-`make handoff` gives the pipe's routed netlist and extraction.
+Closed in R16: the seven faults above, each with its bench run among the
+sign-off runs of both levels; the `mbist_mode` switch, which had no timing
+check in any mode, is timed from the top's synchronizer to each pipe's pin
+flop and on that flop's fan-out, and `make check-slack` fails where it is
+not; the pipe's ECO closes the last few picoseconds on register paths by
+threshold swaps.
 
-Known limits, each with its figure in the release note:
+Known limits:
 
-- The pipes' views and flat timing still differ by up to 1.4 ps of setup
-  and 3.6 ps of hold on `tx*_ready`, by 5.2 ps on `rx*_data` in mbist, and
-  by 14 to 66 ps on the two output classes, where the timers count an output
-  budget's reference differently; read under the integration constraints
-  those outputs agree within 4.4 ps (run record R15, sections 3, 8 and 10).
 - The engine's timing views agree with flat timing within 10 ps on every
-  port class but the scan ports (19.0 ps at SS, latch-launched `scan_out`),
-  with the integration constraints' derate and no setting of the chip's
-  own (run record R15, section 10).
+  port class but the scan ports (21.6 ps at SS, latch-launched `scan_out`)
+  and the TAP input `tdi` (11.8 ps at SS, not traced), with the integration
+  constraints' derate and no setting of the chip's own (run record R16,
+  section 6).
+- The pipe's routed utilization is 64.2%, 0.2 points over the tolerance of
+  its 63% target, because the repaired RTL adds about 120 um2 of cells to an
+  outline fixed at RTL freeze (run record R16, section 6).
+- Flat timing reads `tx*_ready` hold at +1.6 ps at FF, and sign-off +5.5 ps;
+  each timer takes its own reference register (run record R15, section 3).
 - The stuck-at coverage of the pipe and of the engine is not known (test
   note, section 5.4).
-- Mutants survive on arguments: pipe 24, engine 1, 11, 21, 29 and 98
-  (run records R12 and R13).
+- Mutants survive on arguments: pipe 24; engine 1, 10, 21, 29 and 98
+  (run records R12, R13 and R16).
 - 3.0 Tb/s an engine with one lane a pipe; the one-beat stream is not
   analysed for power or drop.
 
@@ -92,19 +88,19 @@ figure and the run or check that produced it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 678 ps at SS, every mode | pipe +8.9 ps, engine +2.5 ps by sign-off; flat +3.0 ps with sign-off's extraction | R15 |
-| Engine size | about 315,000 placed cells | 391,351 cells in the engine (4 pipes and the top) as routed, 1,936 of them spare cells | R15 |
-| Cells per level | about 110,000 synthesized at most | pipe 64,789, top 23,732 (sign-off's count: 64,784 and 23,725) | R13, and sign-off of R15; synthesis unchanged since R13 |
-| Transmit rate at peak load | at least 99% of beats per cycle | 99.22% | bench `workload`, R15 |
-| Lane latency | at most 15 cycles | 14 | bench `workload`, R15 |
-| MBIST length | under 25,000 cycles | 21,582 (upper bound, TAP polling), RTL and routed netlists | bench `mbist`, R15 gate-level run |
-| Partition utilization | 63%, aspect about 1.2:1 | 63.6% routed; aspect 1.23 | R15 |
-| SLVT share | at most 32% of cells | 9.4% of the engine (pipe 9.1%, top 11.1%) | R15 |
-| Insertion delay, skew | 650 ps, 120 ps through the hierarchy | 586.1 ps, 33.0 ps at SS; 403.6 ps, 37.6 ps at FF | R15 |
-| Static IR drop | 3% at 1.25 times peak, 2.4% summed at the workload | pipe 0.21% (0.21% in MBIST); engine 1.80% (1.79% in MBIST); sum 2.00% (2.00% in MBIST) | R15 |
-| Hold | met at SS and FF | pipe +3.5 ps, engine +6.5 ps by sign-off; flat +3.5 ps at FF with sign-off's extraction; `tx*_ready` at least +3.48 ps in every reading | R15 |
-| Scan | 16 chains a pipe, 8 at the top, within 2% | pipe 1,108 to 1,109 flops, top 1,211 to 1,212 | R15 gate-level run |
-| Mutants | 26 of 30, and 14 of 20 in control | engine 26 and 19; pipe 29 and 20 | R15 |
+| Clock | 678 ps at SS, every mode | pipe +3.2 ps, engine +7.7 ps by sign-off; flat +2.9 ps with sign-off's extraction | R16 |
+| Engine size | about 315,000 placed cells | 395,004 cells in the engine (4 pipes and the top) as routed, 1,936 of them spare cells | R16 |
+| Cells per level | about 110,000 synthesized at most | pipe 65,562, top 23,649 (sign-off's count: 65,064 and 23,632) | R16 |
+| Transmit rate at peak load | at least 99% of beats per cycle | 99.22% at the requirements' peak load (minimum IPv4 uplinks, one beat in and two out, on every lane) and in the workload (79-byte frames) | bench peak (`make bench-peak`) and bench `workload`, R16 |
+| Lane latency | at most 15 cycles | 15 at the peak load; 14 in the workload | bench peak and bench `workload`, R16 |
+| MBIST length | under 25,000 cycles | 21,582 (upper bound, TAP polling), RTL and routed netlists | bench `mbist`, R16 gate-level run |
+| Partition utilization | 63%, aspect about 1.2:1 | 64.2% routed (own check fails, target 63% within 1 point); aspect 1.23 | R16 |
+| SLVT share | at most 32% of cells | 7.4% of the engine (pipe 6.7%, top 11.8%) | R16 |
+| Insertion delay, skew | 650 ps, 120 ps through the hierarchy | 573.6 ps, 51.0 ps at SS; 391.1 ps, 29.8 ps at FF | R16 |
+| Static IR drop | 3% at 1.25 times peak, 2.4% summed at the workload | pipe 0.20%; engine 1.81%; sum 2.005% at the workload, 1.995% in MBIST | R16 |
+| Hold | met at SS and FF | pipe +4.5 ps, engine +5.5 ps by sign-off; flat +1.6 ps at FF with sign-off's extraction | R16 |
+| Scan | 16 chains a pipe, 8 at the top, within 2% | pipe 1,120 to 1,121 flops, top 1,212 to 1,213 | R16 gate-level run |
+| Mutants | 85% of all, 70% of control | pipe 93.3% and 100%; engine 86.7% and 95% (at 9ba4a94) | R16 |
 
 ## Building and testing
 
@@ -117,9 +113,10 @@ matplotlib (Debian `python3-matplotlib`); nothing else reads them.
 
 | Command | What it does |
 |---|---|
-| `make test` | every check that CI runs (`.ci/run` calls it): function checks beside the layout, each level's early constraint check from its placement on, then the checks of the routed layouts; 19 steps in 23.0 minutes from a fresh clone of 3a3213b (release 1.1) with an empty environment and the machine otherwise idle, the engine's early check (874 s) the longest |
+| `make test` | every check that CI runs (`.ci/run` calls it): function checks beside the layout, each level's early constraint check from its placement on, then the checks of the routed layouts; 19 steps in 22.3 minutes from a fresh clone of 9ba4a94 with an empty environment, beside a whole sign-off run, the function checks (867 s) the longest |
 | `make unit` | unit testbenches under `tests/unit` |
-| `make bench` | the engine testbench runs in the four-state simulator |
+| `make bench` | the engine testbench runs in the four-state simulator, one test a run |
+| `make bench-peak` | the workload with minimum IPv4 uplinks on every lane, the requirements' peak load |
 | `make bench-misses` | the listed bench misses, each expected to fail (none listed since R13) |
 | `make bench-verilator` | the same runs compiled, as sign-off runs them |
 | `make synth` | synthesis of both levels |
