@@ -353,10 +353,11 @@ not before, so the lane goes on taking beats for some cycles after
 with at most two beats.
 
 ``rx*_ready`` is also 0 in the second cycle after the edge that takes the eop
-beat of a packet that gains a beat, and for a cycle before a slot that
-admission keeps for a reservation. Admission judges the gain from the head
-beat's fields alone, behind a tag too. With EtherType 0x0800, IPv4 byte 0
-equal to 0x45, protocol 17 and UDP destination port 2152 the gain is 20 bytes.
+beat of a packet that gains a beat, one cycle later for each cycle that this
+beat waited before admission, and for a cycle before a slot that admission
+keeps for a reservation. Admission judges the gain from the head beat's
+fields alone, behind a tag too. With EtherType 0x0800, IPv4 byte 0 equal to
+0x45, protocol 17 and UDP destination port 2152 the gain is 20 bytes.
 With EtherType 0x86DD and next header 4 or 41 it is 4 bytes for SID function
 0x0044 and 24 bytes for 0x0066. A packet gains a beat when the ``mty`` of its
 eop beat is below its gain. A frame that matches these fields but is no

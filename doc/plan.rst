@@ -144,12 +144,13 @@ Admission also holds back one head in three cases: to give a sequencer write
 an edge without the read that it competes with (4.5) when no free edge has
 come within two edges, to give a write-back that has waited 16 cycles its
 port, and to free an output slot for an acknowledgment beat. ``rx*_ready``
-comes from a flop. It falls in the second cycle after the eop beat of a
-packet that gains a beat and before each reserved slot, so that an accepted
-head never waits more than two cycles in the skid. An acknowledgment beat is
-admitted only between packets, so it reserves no slot while a packet stays
-open at admission. The packet's beats go on at one a cycle, and the
-acknowledgment takes the first free slot after its eop beat.
+comes from a flop. It falls in the second cycle after the edge that takes
+the eop beat of a packet that gains a beat, one cycle later for each cycle
+that this beat waited before admission, and before each reserved slot, so
+that an accepted head never waits more than two cycles in the skid. An
+acknowledgment beat is admitted only between packets, so it reserves no slot
+while a packet stays open at admission. The packet's beats go on at one a
+cycle, and the acknowledgment takes the first free slot after its eop beat.
 
 The flop decides one edge before the beat that it admits, while the beat
 taken on the same edge is still on the wires. Its class is therefore read at
